@@ -1,0 +1,113 @@
+# neckar_ciu build
+
+DESIGN := neckar_ciu
+BUILD := build
+FLOW_BUILD := $(BUILD)/flow
+PDK_REF := $(PDK_ROOT)/sky130A/libs.ref
+
+.PHONY: all FORCE
+.DELETE_ON_ERROR:
+all: place
+
+include $(sort $(wildcard tools/*.mk))
+
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+SDC_FILES := $(sort $(FUNC_SDC) $(wildcard constraints/$(DESIGN)_*.sdc))
+
+# layout inputs
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LIBS := $(foreach macro,$(SRAM_MACROS),$(FLOW_BUILD)/lib/$(macro)_TT_1p8V_25C.lib)
+MACRO_LEFS := $(foreach macro,$(SRAM_MACROS),$(FLOW_BUILD)/lib/$(macro).lef)
+
+# The SRAM views limit address and mask pins to 0.04 ns, which no cell meets and which stops repair.
+# The run-time copies drop that limit, and the SDC holds those pins to the block's own.
+$(FLOW_BUILD)/lib/%_TT_1p8V_25C.lib: $(PDK_REF)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The SRAM LEFs carry no antenna values, so the router would never protect their inputs.
+# The run-time copies give every input pin a gate area.
+$(FLOW_BUILD)/lib/%.lef: $(PDK_REF)/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; next} /^ *END /{pin=0} {print}' $< > $@
+
+# Each stage reruns when the content of its inputs changes. A key file holds their digest and is
+# rewritten only when that digest changes.
+STAGE_INPUTS_1_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(MACRO_LIBS) $(MACRO_LEFS)
+STAGE_INPUTS_2_scan := flow/scan_replace.tcl $(FLOW_COMMON) $(FLOW_BUILD)/1_floorplan.odb
+STAGE_INPUTS_3_grid := flow/grid.tcl $(FLOW_COMMON) $(FLOW_BUILD)/2_scan.odb
+STAGE_INPUTS_4_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/3_grid.odb
+STAGE_INPUTS_5_cts := flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_place.odb
+STAGE_INPUTS_6_route := flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/5_cts.odb
+STAGE_INPUTS_7_finish := flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_route.odb
+STAGE_INPUTS_8_ir := flow/ir.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/7_finish.odb
+
+$(FLOW_BUILD)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(NETLIST) $(FUNC_SDC)"; sha256sum $(STAGE_INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/1_floorplan.key: $(STAGE_INPUTS_1_floorplan)
+$(FLOW_BUILD)/2_scan.key: $(STAGE_INPUTS_2_scan)
+$(FLOW_BUILD)/3_grid.key: $(STAGE_INPUTS_3_grid)
+$(FLOW_BUILD)/4_place.key: $(STAGE_INPUTS_4_place)
+$(FLOW_BUILD)/5_cts.key: $(STAGE_INPUTS_5_cts)
+$(FLOW_BUILD)/6_route.key: $(STAGE_INPUTS_6_route)
+$(FLOW_BUILD)/7_finish.key: $(STAGE_INPUTS_7_finish)
+$(FLOW_BUILD)/8_ir.key: $(STAGE_INPUTS_8_ir)
+
+$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.key
+	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/2_scan.key
+	$(call layout_stage,flow/scan_replace.tcl,2_scan)
+$(FLOW_BUILD)/3_grid.odb: $(FLOW_BUILD)/3_grid.key
+	$(call layout_stage,flow/grid.tcl,3_grid)
+$(FLOW_BUILD)/4_place.odb $(FLOW_BUILD)/4_place.def &: $(FLOW_BUILD)/4_place.key
+	$(call layout_stage,flow/place.tcl,4_place)
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/5_cts.key
+	$(call layout_stage,flow/cts.tcl,5_cts)
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.key
+	$(call layout_stage,flow/route.tcl,6_route)
+$(FLOW_BUILD)/7_finish.odb $(FLOW_BUILD)/$(DESIGN).def &: $(FLOW_BUILD)/7_finish.key
+	$(call layout_stage,flow/finish.tcl,7_finish)
+$(FLOW_BUILD)/reports/8_ir.txt: $(FLOW_BUILD)/8_ir.key
+	$(call layout_stage,flow/ir.tcl,8_ir)
+
+# GDS merge, with the open layout viewer
+KLAYOUT ?= klayout
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS_FILES := $(PDK_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(foreach macro,$(SRAM_MACROS),$(PDK_REF)/sky130_sram_macros/gds/$(macro).gds)
+GDS_LEFS := $(PDK_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  $(MACRO_LEFS)
+
+$(FLOW_BUILD)/$(DESIGN).gds: $(FLOW_BUILD)/$(DESIGN).def flow/gds.py $(MACRO_LEFS)
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd map_file=$(LAYER_MAP) \
+	  -rd "lefs=$(abspath $(GDS_LEFS))" -rd "gds_files=$(GDS_FILES)" > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: floorplan scan grid place cts route finish gds ir layout picture check-floorplan
+floorplan: $(FLOW_BUILD)/1_floorplan.odb
+scan: $(FLOW_BUILD)/2_scan.odb
+grid: $(FLOW_BUILD)/3_grid.odb
+place: $(FLOW_BUILD)/4_place.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/6_route.odb
+finish: $(FLOW_BUILD)/7_finish.odb
+gds: $(FLOW_BUILD)/$(DESIGN).gds
+ir: $(FLOW_BUILD)/reports/8_ir.txt
+layout: gds ir $(FLOW_BUILD)/$(DESIGN).png
+
+# open tools for pictures and checks
+OPENROAD ?= openroad
+
+picture: $(FLOW_BUILD)/4_place.png
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def scripts/picture.tcl
+	@mkdir -p $(FLOW_BUILD)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_splash -exit scripts/picture.tcl \
+	  > $(FLOW_BUILD)/logs/$*_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$*_picture.log; exit 1; }
+
+check-floorplan: $(FLOW_BUILD)/4_place.def
+	CHECK_DEF=$< $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
