@@ -27,15 +27,20 @@ module ciu_interpolator (
 
   // The result of base + ((step * fraction) >> 8) always lies between the two samples, so it
   // fits 16 bits. The base goes in 8 bits up, ahead of the shift, so it joins the product's
-  // adder tree.
+  // adder tree. Both factors are widened to the product's 26 bits first: with a 9-bit signed
+  // cast of the fraction, the simulator used by sign-off took it as negative from 128 up.
   function automatic logic signed [15:0] blend(
     input logic signed [15:0] base,
     input logic signed [16:0] step,
     input logic [7:0]         fraction
   );
+    logic signed [25:0] wide_step;
+    logic signed [25:0] wide_fraction;
     logic signed [25:0] product;
     logic signed [25:0] scaled_base;
-    product = step * signed'({1'b0, fraction});
+    wide_step = 26'(step);
+    wide_fraction = $signed({18'd0, fraction});
+    product = wide_step * wide_fraction;
     scaled_base = {{2{base[15]}}, base, 8'd0};
     return 16'((product + scaled_base) >>> 8);
   endfunction
