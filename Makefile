@@ -10,6 +10,7 @@ PDK_REF := $(PDK_ROOT)/sky130A/libs.ref
 all: place
 
 include $(sort $(wildcard tools/*.mk))
+include project.mk
 
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC ?= constraints/$(DESIGN)_func.sdc

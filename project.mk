@@ -1,0 +1,40 @@
+# Project checks, continuous integration and sign-off
+
+.PHONY: model-check equiv-placed ci signoff signoff-a signoff-b own-checks handoff
+
+# reference model and its generated cases
+model-check:
+	python3 model/ciu_model.py --self-test
+	python3 model/gen_cases.py --check
+
+# the last netlist of the CI flow against the RTL
+equiv-placed: $(FLOW_BUILD)/4_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD)/4_place.v EQUIV_DIR=$(SYNTH_DIR)/equiv_placed
+
+# Function checks run in CI. Coverage joins them from RTL freeze on.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+export CI_FUNCTION_CHECKS
+
+ci:
+	scripts/ci_steps.sh
+
+# own checks that stand beside the sign-off command
+own-checks:
+	$(MAKE) check-floorplan
+	$(MAKE) xcheck
+	$(MAKE) scan-sim
+	$(MAKE) clock-report
+	$(MAKE) hold-buffers
+
+signoff-a: layout
+	signoff run signoff/neckar_ciu.toml
+
+signoff-b: eco
+	signoff run signoff/neckar_ciu_b.toml
+
+# Both revisions from a clean checkout, then the own checks. The second run starts only after
+# the first has ended, since one run takes most of the machine's memory.
+signoff:
+	$(MAKE) signoff-a
+	$(MAKE) signoff-b
+	$(MAKE) own-checks
