@@ -68,7 +68,7 @@ equiv: $(EQUIV_NETLIST) tools/equiv.yaml.in
 	  --remove-port scan_out --findings $(EQUIV_DIR)/reference/findings.txt \
 	  -o $(EQUIV_DIR)/reference/$(SYNTH_TOP).v $(SYNTH_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -n 40 $(EQUIV_DIR)/reference.log; exit 1; }
-	perl -0pe 's/(module\s+$(SYNTH_TOP)\s*\([^;]*?)\bscan_out\s*,\s*/$$1/s; s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+	perl -0pe 's/(module\s+$(SYNTH_TOP)\s*\([^;]*?)(?:\bscan_out\s*,\s*|,\s*scan_out\s*(?=\)))/$$1/s; s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/netlist/$(SYNTH_TOP).v
 	sed -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@CELL_LIB@|$(SYNTH_CELL_LIB)|' \
 	  -e 's|@BANK_LIB@|$(SYNTH_BANK_LIB)|' -e 's|@TABLE_LIB@|$(SYNTH_TABLE_LIB)|' \
