@@ -773,8 +773,11 @@ module neckar_ciu_tb;
   // ---------------------------------------------------------------------------
 
   logic [15:0] ring_packet [$];
+  real         ring_packet_time;
   logic [15:0] ring_received_words [$];
   int          ring_received_lengths [$];
+  real         ring_received_times [$];
+  real         ring_reply_time;
   bit          ring_forward_check;
   logic        ring_in_valid_sampled;
   logic [15:0] ring_in_data_sampled;
@@ -789,6 +792,8 @@ module neckar_ciu_tb;
     ring_in_data_sampled = 16'h0;
     ring_timeout_us = 100.0;
     ring_last_latency = 0;
+    ring_packet_time = 0.0;
+    ring_reply_time = 0.0;
   end
 
   // packet monitor
@@ -807,6 +812,9 @@ module neckar_ciu_tb;
     if (!ring_reset_released) begin
       ring_packet.delete();
     end else if (ring_out_valid === 1'b1) begin
+      if (ring_packet.size() == 0) begin
+        ring_packet_time = $realtime;
+      end
       ring_packet.push_back(ring_out_data);
     end else begin
       if (ring_out_valid !== 1'b0 && ring_reset_released && ring_reset_history == 4'hf) begin
@@ -814,6 +822,7 @@ module neckar_ciu_tb;
       end
       if (ring_packet.size() > 0) begin
         ring_received_lengths.push_back(ring_packet.size());
+        ring_received_times.push_back(ring_packet_time);
         foreach (ring_packet[word]) begin
           ring_received_words.push_back(ring_packet[word]);
         end
@@ -825,6 +834,7 @@ module neckar_ciu_tb;
   function automatic void drop_received_packets();
     ring_received_words.delete();
     ring_received_lengths.delete();
+    ring_received_times.delete();
   endfunction
 
   function automatic string access_name(bit write);
@@ -875,6 +885,7 @@ module neckar_ciu_tb;
     if (ring_received_lengths.size() > 0) begin
       int length;
       length = ring_received_lengths.pop_front();
+      ring_reply_time = ring_received_times.pop_front();
       for (int word = 0; word < length; word++) begin
         words.push_back(ring_received_words.pop_front());
       end
@@ -1865,6 +1876,85 @@ module neckar_ciu_tb;
     end
   endtask
 
+  // Core reset swept over the end of a register read
+  // The reply header goes out only after the node has seen the acknowledge
+  // rise, lowered its request and seen the acknowledge fall through its
+  // synchronizer, which takes at least two ring cycles. The node sees a core
+  // reset through a synchronizer too, so no sooner than one ring cycle after
+  // the port falls. A reset that reaches the port less than three ring cycles
+  // before the undisturbed header therefore comes after the acknowledge, and
+  // the reply must carry the read's own code and data.
+  task automatic core_reset_at_read_end();
+    real         reply_delay;
+    real         reset_delay;
+    real         latest_withdrawal;
+    real         start;
+    int          parity;
+    int          answered_ok;
+    int          withdrawn;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  code;
+    bit          overrun;
+    bit          replied;
+
+    answered_ok = 0;
+    withdrawn = 0;
+    for (int step = 0; step < 48; step++) begin
+      value = 32'(random_range(1, 31));
+      register_write(HYPOTHESES, value);
+
+      // undisturbed read for the timing
+      @(posedge ring_clk);
+      #(1.0);
+      parity = int'(ring_cycle % 2);
+      start = $realtime;
+      ring_transaction(1'b0, HYPOTHESES, 32'h0, code, data, overrun, replied);
+      reply_delay = ring_reply_time - start;
+
+      // the same read at the same clock phase, with the reset
+      @(posedge ring_clk);
+      #(1.0);
+      while (int'(ring_cycle % 2) != parity) begin
+        @(posedge ring_clk);
+        #(1.0);
+      end
+      reset_delay = reply_delay - 500.0 + 8.3 * step;
+      latest_withdrawal = reply_delay - 4.0 * RING_PERIOD;
+      start = $realtime;
+      fork
+        ring_transaction(1'b0, HYPOTHESES, 32'h0, code, data, overrun, replied);
+        begin
+          #(reset_delay);
+          core_reset_pulse(MINIMUM_RESET);
+        end
+      join
+      checks++;
+      if (!replied) begin
+        fail($sformatf("no reply to a read with a core reset %0.1f ns after its start", reset_delay));
+      end else if (code == CODE_OK) begin
+        answered_ok++;
+        if (data !== value) begin
+          fail($sformatf("read answered OK across a core reset returns %h, expected %h", data, value));
+        end
+      end else if (code == CODE_CORE_IN_RESET) begin
+        withdrawn++;
+        if (reset_delay > latest_withdrawal) begin
+          fail($sformatf("core reset %0.1f ns before the reply header, after the acknowledge, gives CORE_IN_RESET",
+                         reply_delay - reset_delay - RING_PERIOD));
+        end
+      end else begin
+        fail($sformatf("read with a core reset %0.1f ns after its start gives code %0d", reset_delay, code));
+      end
+      repeat (6) @(posedge ring_clk);
+    end
+    note($sformatf("core reset at the end of a read: %0d replies OK, %0d CORE_IN_RESET", answered_ok, withdrawn));
+    checks++;
+    if (answered_ok == 0 || withdrawn == 0) begin
+      fail("the reset sweep over a read did not reach both outcomes");
+    end
+  endtask
+
   task automatic run_core_reset();
     int          workload;
     longint      accepted;
@@ -1911,6 +2001,8 @@ module neckar_ciu_tb;
     end
     core_reset_in_traffic("a held output word");
     expect_cleared_configuration(1'b0);
+    core_reset_at_read_end();
+    after_core_reset();
     push_framing_tail();
     configure(workload, 1'b0, 1'b1);
     send_plane(workload, 3);
@@ -1975,6 +2067,47 @@ module neckar_ciu_tb;
     register_expect(CONTROL, 32'h1, 32'h3, "CONTROL after the ring resets");
   endtask
 
+  // A staged write held by a decided commit, then a ring reset and a new
+  // request to another register. The held write is made once, after the
+  // boundary, with its own address and data, and only into the staged copy.
+  task automatic held_write_across_ring_reset(int workload);
+    int          first;
+    logic [31:0] held_value;
+    logic [31:0] next_value;
+    logic [15:0] packet [$];
+
+    load_staged(workload, 1'b0);
+    first = output_segment;
+    for (int plane = 0; plane < 3; plane++) begin
+      send_plane(workload, plane);
+    end
+
+    // With H = 1 the commit is decided at the first point of the next plane.
+    wait_output_position(first, 0, 8, 100.0);
+    set_control(1'b1, 1'b1);
+    wait_output_position(first + 1, 0, 4, 100.0);
+
+    held_value = {16'h0, staged_mirror[WINDOW + 10'd5][15:0] ^ 16'h5a5a};
+    next_value = {16'h0, staged_mirror[WINDOW + 10'd6][15:0] ^ 16'h3c3c};
+    packet = '{header(1'b0, 1'b1, WINDOW + 10'd5), held_value[31:16], held_value[15:0]};
+    ring_send(packet);
+    ring_expect_silence(40, "staged write after the decision point");
+    #(17.0);
+    ring_reset_pulse(MINIMUM_RESET);
+    repeat (2) @(posedge ring_clk);
+    register_write(WINDOW + 10'd6, next_value);
+    note($sformatf("request after the ring reset answered after %0d ring cycles", ring_last_latency));
+    register_expect(WINDOW + 10'd5, held_value, 32'hffff_ffff, "staged write held across a ring reset");
+    register_expect(WINDOW + 10'd6, next_value, 32'hffff_ffff, "request after the held write");
+    staged_mirror[WINDOW + 10'd5] = held_value;
+    register_expect(STATUS, 32'h0, 32'h1 << COMMIT_PENDING, "commit after the held write");
+
+    // The planes after the commit still use the values that were staged
+    // before the held write.
+    load_staged(workload, 1'b0);
+    wait_outputs(300.0, "planes around the held write");
+  endtask
+
   task automatic run_ring_reset();
     int          workload;
     int          write_length;
@@ -2027,6 +2160,8 @@ module neckar_ciu_tb;
     ring_send(packet);
     ring_expect_silence(40, "packet across the end of the ring reset");
     register_expect(WINDOW + 10'd7, data, 32'hffff, "write across the end of the ring reset");
+
+    held_write_across_ring_reset(workload);
 
     // ring resets while planes are processed
     for (int plane = 0; plane < 3; plane++) begin
@@ -2278,6 +2413,21 @@ module neckar_ciu_tb;
       value = random_word();
       register_write(staged_registers[index], value);
       register_expect(staged_registers[index], value & mask, 32'hffff_ffff, "staged register");
+    end
+
+    // every staged register keeps its own value
+    for (int address = HYPOTHESES; address < PHASE_STEP + 32; address++) begin
+      if (address == HYPOTHESES || address == SCALING || address >= WINDOW) begin
+        register_write(10'(address), random_word());
+      end
+    end
+    for (int address = HYPOTHESES; address < PHASE_STEP + 32; address++) begin
+      logic [31:0] mask;
+      mask = address < WINDOW ? 32'h1f : 32'hffff;
+      if (address == HYPOTHESES || address == SCALING || address >= WINDOW) begin
+        register_expect(10'(address), staged_mirror[address] & mask, 32'hffff_ffff,
+                        "staged register after all were written");
+      end
     end
 
     // read-only registers ignore writes
