@@ -41,7 +41,7 @@ STAGE_INPUTS_2_scan := flow/scan_replace.tcl $(FLOW_COMMON) $(FLOW_BUILD)/1_floo
 STAGE_INPUTS_3_grid := flow/grid.tcl $(FLOW_COMMON) $(FLOW_BUILD)/2_scan.odb
 STAGE_INPUTS_4_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/3_grid.odb
 STAGE_INPUTS_5_cts := flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/4_place.odb
-STAGE_INPUTS_6_route := flow/route.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/5_cts.odb
+STAGE_INPUTS_6_route := flow/route.tcl flow/antenna_check.tcl $(LAYOUT_HOOKS) $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/5_cts.odb
 STAGE_INPUTS_7_finish := flow/finish.tcl $(FLOW_COMMON) $(FLOW_BUILD)/6_route.odb
 STAGE_INPUTS_8_ir := flow/ir.tcl $(FLOW_COMMON) $(SDC_FILES) $(FLOW_BUILD)/7_finish.odb
 
@@ -103,6 +103,7 @@ layout: gds ir $(FLOW_BUILD)/$(DESIGN).png
 
 # open tools for pictures and checks
 OPENROAD ?= openroad
+export OPENROAD
 
 picture: $(FLOW_BUILD)/4_place.png
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def scripts/picture.tcl
@@ -112,3 +113,35 @@ $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def scripts/picture.tcl
 
 check-floorplan: $(FLOW_BUILD)/4_place.def
 	CHECK_DEF=$< $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# layout checks: clock tree and hold buffers
+CHECKS_BUILD ?= $(BUILD)/checks
+CHECK_DB ?= $(FLOW_BUILD)/7_finish.odb
+CHECK_SPEF ?= $(FLOW_BUILD)/$(DESIGN).spef
+
+.PHONY: clock-report hold-buffers
+clock-report: scripts/clock_report.tcl
+	@mkdir -p $(CHECKS_BUILD)/clock
+	@rm -f $(CHECKS_BUILD)/clock/report.txt
+	@CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_REPORT=$(CHECKS_BUILD)/clock/report.txt $(LAYOUT_TOOL) -exit \
+	  scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/report.log 2>&1; status=$$?; \
+	  if [ -f $(CHECKS_BUILD)/clock/report.txt ]; then cat $(CHECKS_BUILD)/clock/report.txt; else grep -E '^Error' $(CHECKS_BUILD)/clock/report.log; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^clock-report: PASS' $(CHECKS_BUILD)/clock/report.txt; then echo "clock-report: FAIL (exit $$status)"; exit 1; fi
+
+hold-buffers: scripts/hold_buffers.tcl
+	@mkdir -p $(CHECKS_BUILD)/hold
+	@rm -f $(CHECKS_BUILD)/hold/report.txt
+	@HOLD_DB=$(CHECK_DB) HOLD_REPORT=$(CHECKS_BUILD)/hold/report.txt $(LAYOUT_TOOL) -exit \
+	  scripts/hold_buffers.tcl > $(CHECKS_BUILD)/hold/report.log 2>&1; status=$$?; \
+	  if [ -f $(CHECKS_BUILD)/hold/report.txt ]; then cat $(CHECKS_BUILD)/hold/report.txt; else grep -E '^Error' $(CHECKS_BUILD)/hold/report.log; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^hold-buffers: PASS' $(CHECKS_BUILD)/hold/report.txt; then echo "hold-buffers: FAIL (exit $$status)"; exit 1; fi
+
+# Instances that the B stepping's repair would touch on this database
+.PHONY: eco-estimate
+eco-estimate: scripts/eco_estimate.tcl
+	@mkdir -p $(CHECKS_BUILD)/eco
+	@ECO_DB=$(CHECK_DB) ECO_SPEF_SLOW=$(CHECK_SPEF) ECO_SPEF_FAST=$(FLOW_BUILD)/$(DESIGN)_fast.spef \
+	  ECO_REPORT=$(CHECKS_BUILD)/eco/estimate.txt FLOW_BUILD=$(abspath $(FLOW_BUILD)) $(LAYOUT_TOOL) -exit \
+	  scripts/eco_estimate.tcl > $(CHECKS_BUILD)/eco/estimate.log 2>&1; status=$$?; \
+	  if [ -f $(CHECKS_BUILD)/eco/estimate.txt ]; then cat $(CHECKS_BUILD)/eco/estimate.txt; else grep -E '^Error' $(CHECKS_BUILD)/eco/estimate.log; fi; \
+	  grep -E '^eco-estimate:' $(CHECKS_BUILD)/eco/estimate.log; exit $$status

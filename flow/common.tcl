@@ -27,8 +27,30 @@ proc to_grid {value dbu} {
 }
 
 proc set_wire_values {} {
-  set_wire_rc -signal -layers {met2 met3}
-  set_wire_rc -clock -layers {met3 met4}
+  source $::wire(layer_values)
+  set_wire_rc -signal -layers $::wire(signal_layers)
+  set_wire_rc -clock -layers $::wire(clock_layers)
+}
+
+# Extracts the routed wires once for each corner with that corner's rules, writes the SPEF files
+# (a list of corner and file) and has the timer read each for its own corner.
+proc extract_corners {files} {
+  define_process_corner -ext_model_index 0 X
+  foreach {corner file} $files {
+    extract_parasitics -ext_model_file $::wire(rules,$corner)
+    write_spef $file
+  }
+  foreach {corner file} $files {
+    read_spef -corner $corner $file
+  }
+}
+
+# Steps that only the layout tool in use offers live with its make include, which names their
+# folder in FLOW_HOOKS. Without it a hook does nothing.
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} { return }
+  set file [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
 proc driver_iterm {net} {

@@ -8,11 +8,12 @@ set_wire_values
 set_dont_use $dont_use
 set_thread_count $thread_count
 set_routing_layers -signal $layers(signal) -clock $layers(clock)
-set_placement_padding -masters $place(tie_master) -left 1 -right 1
+set_placement_padding -masters $place(padded_masters) -left 1 -right 1
 
-# The tree is kept under the B stepping's 1.0 ns limit from the start, since that revision may
-# resize clock buffers but not rebuild the tree.
-set_max_transition $cts(max_transition) -clock_path [all_clocks]
+# The tree is built to a leaf transition well under the B stepping's 1.0 ns limit. Sign-off
+# holds register clock pins to 150 ps at the typical corner, where edges are about 0.6 times as
+# slow as at ss, and the B stepping may resize clock buffers but not rebuild the tree.
+set_max_transition $cts(leaf_transition) -clock_path [all_clocks]
 
 # Each macro clock pin sits behind its own port clock gate, and the tree balances those gated
 # branches against the registers that send the address and capture the read data (-balance_levels).

@@ -15,13 +15,10 @@ check_placement -verbose
 foreach net [list $grid(power_net) $grid(ground_net)] {
   check_power_grid -net $net
 }
-set antenna_violations [check_antennas -report_file $report_dir/7_finish_antenna.rpt]
-if {$antenna_violations > 0} { error "$antenna_violations antenna violations after routing" }
 
-# timing on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $finish(extraction_rules)
-write_spef $build_dir/$design.spef
+# timing on extracted wires, with the port budgets counted from them
+extract_corners [list slow $build_dir/$design.spef fast $build_dir/${design}_fast.spef]
+read_sdc $sdc_file
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report_dir/7_finish_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/7_finish_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_finish_electrical.rpt

@@ -32,14 +32,24 @@ set worst 0.0
 foreach {net_name volts} [list $grid(power_net) $ir(voltage) $grid(ground_net) 0.0] {
   set sources $build_dir/8_ir_$net_name.vsrc
   set file [open $sources w]
+  set points [dict create]
+  # The met5 pins run the whole length of each strap, and the chip feeds them only where they meet
+  # the west and east edges, so each source sits at a strap end.
+  set die [$block getDieArea]
   foreach bterm [[$block findNet $net_name] getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        puts $file [format "%.3f, %.3f, %.3f, %.2f" \
-          [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-          [expr {min([$box getDX], [$box getDY]) / double($dbu)}] $volts]
+        set size [expr {min([$box getDX], [$box getDY])}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        foreach x [list [expr {[$box xMin] + $size / 2.0}] [expr {[$box xMax] - $size / 2.0}]] {
+          if {abs($x - [$die xMin]) > $size && abs($x - [$die xMax]) > $size} { continue }
+          dict set points [format "%.3f, %.3f, %.3f" [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {double($size) / $dbu}]] 1
+        }
       }
     }
+  }
+  foreach point [dict keys $points] {
+    puts $file "$point, [format %.2f $volts]"
   }
   close $file
   set_pdnsim_net_voltage -net $net_name -voltage $volts

@@ -9,8 +9,8 @@ set_dont_use $dont_use
 set_thread_count $thread_count
 set_routing_layers -signal $layers(signal) -clock $layers(clock)
 
-# Tie cells keep a site free on each side, since conb_1 beside some cells breaks npc.2.
-set_placement_padding -masters $place(tie_master) -left 1 -right 1
+# Tie cells and and2_0 keep a site free on each side, since they break npc.2 beside some cells.
+set_placement_padding -masters $place(padded_masters) -left 1 -right 1
 
 global_placement -timing_driven -density $place(density)
 

@@ -26,11 +26,25 @@ set macro_libs [list \
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$flow_root/build/synth/$design.v"}]
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$flow_root/constraints/${design}_func.sdc"}]
 
+# The nitride cut of and2_0 has a notch 0.16 um from the cell edge, which breaks npc.2 beside
+# o21ai and clkbuf_1 cells, so repairs may not choose it.
 set dont_use {
   sky130_fd_sc_hd__probe_*
   sky130_fd_sc_hd__probec_*
   sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__and2_0
 }
+
+# wire parasitics
+# Estimates take the open flow's per-layer values for sky130hd. On this block they come within 5%
+# of extraction with the kit's rules on the worst slack and the clock slew, but long nets still
+# read low, which the repair on extracted wires after routing covers.
+set wire(layer_values) $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set wire(signal_layers) {met1}
+set wire(clock_layers) {met3}
+set wire(rules_dir) $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set wire(rules,slow) $wire(rules_dir)/rules.openrcx.sky130A.max.calibre
+set wire(rules,fast) $wire(rules_dir)/rules.openrcx.sky130A.min.calibre
 
 set site unithd
 set row_height 2.72
@@ -132,11 +146,15 @@ set place(cap_margin) 20
 set place(max_fanout) 32
 set place(setup_limit) -0.56
 set place(tie_master) sky130_fd_sc_hd__conb_1
+# Cells that break npc.2 next to some neighbours keep a free site on each side: conb_1, and the
+# and2_0 cells that synthesis chose.
+set place(padded_masters) {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # clock tree
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(buffers) {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts(max_transition) 1.0
+set cts(leaf_transition) 0.2
 set cts(cluster_size) 30
 set cts(cluster_diameter) 100
 set cts(setup_margin) 0.0
@@ -150,10 +168,24 @@ set route(antenna_iterations) 5
 set route(antenna_margin) 30
 set route(setup_margin) 0.0
 set route(hold_margin) 0.15
+# on extracted wires after detailed routing
+set route(extracted_setup_margin) 0.3
+set route(extracted_hold_margin) 0.1
+# antenna rounds against sign-off's checker
+# Sign-off reads the layout with the open flow's platform LEFs. There the diode has diffusion
+# only, while the kit's cell LEF also gives it a gate area, which hides faults on nets that
+# carry a diode.
+set route(antenna_tech_lef) $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+set route(antenna_cell_lef) $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+set route(antenna_rounds) 3
+set route(antenna_buffer) sky130_fd_sc_hd__buf_8
+set route(antenna_split_over) 1.5
+set route(diode_margin) 0.1
+# One diode_2 adds 0.43 um2 of diffusion, which lifts the side-area limit on met3 and met4 by
+# about 174 on the kit's slope of 400 per um2.
+set route(diode_ratio_step) 174
 
 # finishing
-# Extraction rules of the open flow's sky130hd platform, read where they are installed
-set finish(extraction_rules) $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set finish(fillers) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # static IR drop, at the typical corner

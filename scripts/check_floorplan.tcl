@@ -244,7 +244,7 @@ set scan_flops [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $twins [[$inst getMaster] getName]] >= 0} { dict set scan_flops $inst 0 }
 }
-# Scan flops and the scan output reached from a net, also through repair buffers
+# Scan flops and the scan output reached from a net, also through repair and hold buffers
 proc scan_successor {net out_net} {
   set flops {}
   set found_out 0
@@ -260,7 +260,7 @@ proc scan_successor {net out_net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD" && [dict exists $::scan_flops $inst]} {
         lappend flops $inst
-      } elseif {[string match *__buf_* [[$inst getMaster] getName]]} {
+      } elseif {[regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} { lappend pending $output }
       }

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a layout run of ``neckar_ciu`` that decided something, with sign-off's figures for
+its layout. Timing is in mode func, setup (WNS, TNS) at ss_100C_1v60 and hold at ff_n40C_1v95.
+Overflow counts the tracks by which global routing, after its repair, went over the capacity left
+by the layer adjustments. Every such edge still had free tracks, and detailed routing ended with
+no violation in every run. DRC counts the markers of the KLayout deck. Area is the standard-cell
+area without taps and fillers. Paths through the SRAMs rest on their typical-only views, so those
+slacks are estimates.
+
+====================== ========= ======== ======== ========= ======== ===== ===========
+Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
+====================== ========= ======== ======== ========= ======== ===== ===========
+01_baseline            sign-off  -2.087   -21.26   +0.075    33       10    563,913
+02_extracted_wires     sign-off  +0.478   0        +0.146    84       0     600,302
+03_antenna_views       sign-off  +0.478   0        +0.146    84       0     600,428
+====================== ========= ======== ======== ========= ======== ===== ===========
+
+Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
+passed all twelve layout checks that it ran. Each run has its record in ``NN_name.rst``.
