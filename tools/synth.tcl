@@ -36,7 +36,7 @@ set_keep_registers
 # design
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 
-# The constraints source the sign-off helper for the port budgets.
+# The constraints source the sign-off procedures (sdc.tcl) for the port budgets.
 read_sdc -read_dir $::env(SYNTH_SIGNOFF_DIR) $::env(SYNTH_SDC)
 
 # The RTL's clock gates stay as placed, since one with a constant enable would become a wire.
