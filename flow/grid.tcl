@@ -30,6 +30,37 @@ add_pdn_connect -grid macros -layers {met4 met5}
 
 pdngen
 
+# Block pins at the strap ends only
+# The grid generator makes every met5 strap a pin along its whole length, so a feed at the pins
+# would reach the middle of the die. A hard block is fed by the chip's ring at its edges, so we
+# keep a square at the west and east end of each strap and drop the rest.
+set block [ord::get_db_block]
+set met5 [[ord::get_db_tech] findLayer met5]
+set die [$block getDieArea]
+set pin_length [expr {round($grid(met5_width) * [$block getDbUnitsPerMicron])}]
+foreach net [list $grid(power_net) $grid(ground_net)] {
+  set bterm [$block findBTerm $net]
+  set straps {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getDX] > 2 * $pin_length} {
+        lappend straps [list [$box yMin] [$box yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach strap [lsort -unique $straps] {
+    lassign $strap low high
+    foreach {left right} [list [$die xMin] [expr {[$die xMin] + $pin_length}] \
+                               [expr {[$die xMax] - $pin_length}] [$die xMax]] {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $met5 $left $low $right $high
+      $bpin setPlacementStatus FIRM
+    }
+  }
+  puts "grid pins: $net fed at [llength [lsort -unique $straps]] straps on the west and east edges"
+}
+
 foreach net [list $grid(power_net) $grid(ground_net)] {
   check_power_grid -net $net
 }
