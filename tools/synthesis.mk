@@ -20,11 +20,13 @@ SYNTH_MACRO_LEFS := $(SYNTH_PDK_REF)/sky130_sram_macros/lef/sky130_sram_2kbyte_1
 # Scan flops are put in by the layout's scan step, and the enable flops' scan twin is slower
 # than a flop behind a multiplexer. Latches, delay cells, three-state drivers and flops with
 # both set and clear or a falling edge have no use here. No clock gate is inferred, and the
-# gates that the RTL instantiates stay.
+# gates that the RTL instantiates stay. The nitride cut of and2_0 comes too close to some
+# neighbours (npc.2), so that cell is left out as well.
 SYNTH_DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* \
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* \
   sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdlclkp_* \
-  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn_*
+  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn_* \
+  sky130_fd_sc_hd__and2_0
 
 # design
 SYNTH_RTL ?= $(sort $(wildcard rtl/*.sv))
