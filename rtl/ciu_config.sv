@@ -100,7 +100,9 @@ module ciu_config (
   logic       write_now;
 
   assign access_now = access_busy & ~reg_done & (table_step == 2'd0);
-  assign held = reg_write & is_staged & commit_decided;
+  // A staged write in the decision cycle itself is held too, since the hypothesis-0 steps are
+  // taken from the staged copy in that cycle.
+  assign held = reg_write & is_staged & (commit_decided | (decision & commit_pending));
   assign table_allowed = stopped & ~run;
   assign table_go = access_now & is_table & table_allowed;
   assign refused = access_now & is_table & ~table_allowed;
@@ -357,6 +359,8 @@ module ciu_config (
   // checks
   no_staged_write_after_decision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     commit_decided |-> !(write_now && is_staged));
+  no_staged_write_at_decision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    decision && commit_pending |-> !(write_now && is_staged));
   table_only_while_stopped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     table_select |-> stopped);
   one_access_at_a_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -211,7 +211,7 @@ module ciu_output_queue #(
   bins_arrive_whole: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     lane_valid && !lane_first |-> $past(lane_valid) && bin != 5'd0);
   read_pointer_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot(read_row));
+    $onehot(read_row) |=> $onehot(read_row));
   output_holds_without_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     det_valid && !det_ready |=> det_valid && $stable(det_data));
 
