@@ -2,53 +2,53 @@
 Neckar-CIU interface
 ====================
 
-Neckar-CIU talks to three neighbours. The pulse compressor streams samples
-into it on the west edge, it streams bin magnitudes to the CFAR detector on
-the east edge, and the register ring on the north edge configures it. This
-document specifies what is seen at those ports and at the registers, and the
-outcome wherever two requests meet. The processing behind the ports is in the
-specification (``doc/specification.rst``), which is cited here by section.
+Neckar-CIU talks to three neighbours. The pulse compressor streams samples into
+it on the west edge, it streams bin magnitudes to the CFAR detector on the east
+edge, and the register ring on the north edge configures it. This document
+specifies what is seen at those ports and at the registers, and the outcome
+wherever two requests meet. The processing behind the ports is in the
+specification, which is cited here by section.
 
 Ports
 =====
 
-Ports are sampled and launched on the rising edge of their clock. A budget is
-the input or output delay against that clock, counted from the mean clock
-arrival at the block's registers. The inputs are driven by
-``sky130_fd_sc_hd__buf_2`` and the outputs drive 20 fF.
+A budget is the input or output delay against the rising edge of the port's
+clock, counted from the mean clock arrival at the block's registers. The inputs
+are driven by ``sky130_fd_sc_hd__buf_2`` and the outputs drive 20 fF.
 
 .. table:: Ports (budgets in mode ``func``)
 
-   =======================  ===  =====  ==============  =======  ================================================
-   name                     dir  width  clock           budget   meaning
-   =======================  ===  =====  ==============  =======  ================================================
-   ``clk``                  in   1                               core clock, 90 MHz
-   ``ring_clk``             in   1                               ring clock, 20 MHz, asynchronous to ``clk``
-   ``rst_n``                in   1      (``clk``)       11.1 ns  core reset, active low, synchronized inside
-   ``ring_rst_n``           in   1      (``ring_clk``)  50 ns    ring reset, active low, synchronized inside
-   ``scan_en``              in   1      ``clk``         4.4 ns   scan shift enable, 0 in operation
-   ``test_mode``            in   1      ``clk``         4.4 ns   bypasses the reset synchronizers, 0 in operation
-   ``scan_in[6:0]``         in   7      ``clk``         4.4 ns   scan chains 0 to 6
-   ``scan_in[7]``           in   1      ``ring_clk``    4.4 ns   scan chain 7
-   ``scan_out[6:0]``        out  7      ``clk``         4.4 ns   scan chains 0 to 6
-   ``scan_out[7]``          out  1      ``ring_clk``    4.4 ns   scan chain 7
-   ``pc_valid``             in   1      ``clk``         5.0 ns   a sample is offered
-   ``pc_ready``             out  1      ``clk``         5.0 ns   the block can take a sample
-   ``pc_data[31:0]``        in   32     ``clk``         5.0 ns   sample, I in bits 31:16, Q in bits 15:0
-   ``pc_last``              in   1      ``clk``         5.0 ns   marks sample 2,047 of a plane
-   ``det_valid``            out  1      ``clk``         7.2 ns   ``det_data`` holds a word
-   ``det_ready``            in   1      ``clk``         7.2 ns   the detector takes the word
-   ``det_data[63:0]``       out  64     ``clk``         7.2 ns   three magnitudes and a tag
-   ``ring_in_valid``        in   1      ``ring_clk``    25 ns    ring word present
-   ``ring_in_data[15:0]``   in   16     ``ring_clk``    25 ns    ring word
-   ``ring_out_valid``       out  1      ``ring_clk``    25 ns    ring word present
-   ``ring_out_data[15:0]``  out  16     ``ring_clk``    25 ns    ring word
-   =======================  ===  =====  ==============  =======  ================================================
+   =======================  ===  =====  ==============  ======  =======  ================================================
+   name                     dir  width  clock           edge    budget   meaning
+   =======================  ===  =====  ==============  ======  =======  ================================================
+   ``clk``                  in   1                                       core clock, 90 MHz
+   ``ring_clk``             in   1                                       ring clock, 20 MHz, asynchronous to ``clk``
+   ``rst_n``                in   1      (``clk``)       async   11.1 ns  core reset, active low, synchronized inside
+   ``ring_rst_n``           in   1      (``ring_clk``)  async   50 ns    ring reset, active low, synchronized inside
+   ``scan_en``              in   1      ``clk``         rising  4.4 ns   scan shift enable, 0 in operation
+   ``test_mode``            in   1      ``clk``         rising  4.4 ns   bypasses the reset synchronizers, 0 in operation
+   ``scan_in[6:0]``         in   7      ``clk``         rising  4.4 ns   scan chains 0 to 6
+   ``scan_in[7]``           in   1      ``ring_clk``    rising  4.4 ns   scan chain 7
+   ``scan_out[6:0]``        out  7      ``clk``         rising  4.4 ns   scan chains 0 to 6
+   ``scan_out[7]``          out  1      ``ring_clk``    rising  4.4 ns   scan chain 7
+   ``pc_valid``             in   1      ``clk``         rising  5.0 ns   a sample is offered
+   ``pc_ready``             out  1      ``clk``         rising  5.0 ns   the block can take a sample
+   ``pc_data[31:0]``        in   32     ``clk``         rising  5.0 ns   sample, I in bits 31:16, Q in bits 15:0
+   ``pc_last``              in   1      ``clk``         rising  5.0 ns   marks sample 2,047 of a plane
+   ``det_valid``            out  1      ``clk``         rising  7.2 ns   ``det_data`` holds a word
+   ``det_ready``            in   1      ``clk``         rising  7.2 ns   the detector takes the word
+   ``det_data[63:0]``       out  64     ``clk``         rising  7.2 ns   three magnitudes and a tag
+   ``ring_in_valid``        in   1      ``ring_clk``    rising  25 ns    ring word present
+   ``ring_in_data[15:0]``   in   16     ``ring_clk``    rising  25 ns    ring word
+   ``ring_out_valid``       out  1      ``ring_clk``    rising  25 ns    ring word present
+   ``ring_out_data[15:0]``  out  16     ``ring_clk``    rising  25 ns    ring word
+   =======================  ===  =====  ==============  ======  =======  ================================================
 
-The two resets are asynchronous inputs. Their budget is the maximum delay to
-the first flop of their synchronizer. In mode ``shift`` both clocks run at
-40 ns, ``scan_en`` and ``test_mode`` are 1, both resets are held at 1, the scan
-ports get 16 ns, and the other ports keep the budgets above.
+The two resets are asynchronous inputs and may change at any time. Their budget
+is the maximum delay to the first flop of their synchronizer. In mode ``shift``
+both clocks run at 40 ns, ``scan_en`` and ``test_mode`` are 1, both resets are
+held at 1, the scan ports get 16 ns, and the other ports keep the budgets
+above.
 
 Detector pin order
 ------------------
@@ -64,23 +64,23 @@ lists them as placed under ``east_pins_south_to_north``.
 Pulse-compressor protocol
 =========================
 
-A sample moves at a rising edge of ``clk`` when ``pc_valid`` and ``pc_ready`` are
-both high. The block reads ``pc_data`` and ``pc_last`` only in such a cycle and
-makes no assumption about them or about ``pc_valid`` in other cycles.
-``pc_ready`` comes from a register and never depends on ``pc_valid`` in the same
-cycle.
+A sample moves at a rising edge of ``clk`` when ``pc_valid`` and ``pc_ready``
+are both high. The block reads ``pc_data`` and ``pc_last`` only in such a cycle
+and makes no assumption about them or about ``pc_valid`` in other cycles.
+``pc_ready`` comes from a register and never depends on ``pc_valid`` in the
+same cycle.
 
-A plane is 2,048 samples, pulse by pulse with the cells of a pulse in
-ascending order (sample ``s`` is pulse ``s >> 6``, cell ``s & 63``), and
-``pc_last`` is high with sample 2,047 only.
+A plane is 2,048 samples, pulse by pulse with the cells of a pulse in ascending
+order (sample ``s`` is pulse ``s >> 6``, cell ``s & 63``), and ``pc_last`` is
+high with sample 2,047 only.
 
 ``pc_ready`` is high whenever the writing set can take a sample and the core is
 out of reset. It is low during a core reset and rises one cycle after the
-internal reset releases, three or four ``clk`` edges after ``rst_n`` rises. It is low while the writing set is full and the other set is
-still being read, and it stays low while the block is stopped with both sets
-taken (see the specification, section Planes and the ping-pong sets). When a
-plane is complete and the other set is free, the next plane follows without an
-idle cycle.
+internal reset releases, three or four ``clk`` edges after ``rst_n`` rises. It
+is low while the writing set is full and the other set is still being read, and
+it stays low while the block is stopped with both sets taken (see the
+specification, section Planes and the ping-pong sets). When a plane is complete
+and the other set is free, the next plane follows without an idle cycle.
 
 Framing
 -------
@@ -99,23 +99,24 @@ Framing
                                          samples are discarded up to and including the next ``pc_last``
    ====================================  =================================================================
 
-A dropped plane is never read, so it does not advance the plane bit of the
-tag.
+A dropped plane is never read, so it does not advance the plane bit of the tag.
 
 Detector protocol
 =================
 
-A word moves at a rising edge of ``clk`` when ``det_valid`` and ``det_ready`` are
-both high. ``det_valid`` and ``det_data`` come straight from the output register.
-The detector may compute ``det_ready`` from ``det_data`` and ``det_valid`` of the
-same cycle, because its ready comes from its window adder. ``det_ready`` is
-valid at most 7.2 ns after the edge, and inside the block it reaches only the
-enables of the output register and of the queue's read pointer.
+A word moves at a rising edge of ``clk`` when ``det_valid`` and ``det_ready``
+are both high. ``det_valid`` and ``det_data`` come straight from the output
+register. The detector may compute ``det_ready`` from ``det_data`` and
+``det_valid`` of the same cycle, because its ready comes from its window adder.
+``det_ready`` is valid at most 7.2 ns after the edge, and inside the block it
+reaches only the enables of the output register and of the queue's read
+pointer.
 
 There is no skid. While ``det_valid`` is high and ``det_ready`` is low, the
-output register holds ``det_data`` and ``det_valid`` unchanged, and the word moves
-in the first cycle in which ``det_ready`` is high. ``det_valid`` never falls
-without a transfer, except at a core reset. While ``det_valid`` is low, ``det_data`` has no meaning.
+output register holds ``det_data`` and ``det_valid`` unchanged, and the word
+moves in the first cycle in which ``det_ready`` is high. ``det_valid`` never
+falls without a transfer, except at a core reset. While ``det_valid`` is low,
+``det_data`` has no meaning.
 
 The words of a plane leave in the order of the specification, section Output
 packing: hypotheses ascending, cells ascending, and the 11 words of a cell
@@ -127,8 +128,9 @@ Ring protocol
 =============
 
 The register ring carries 16-bit words on ``ring_clk``. A packet is an unbroken
-run of cycles with ``ring_in_valid`` high, and packets are separated by at least
-one cycle with ``ring_in_valid`` low. The first word of a packet is its header.
+run of cycles with ``ring_in_valid`` high, and packets are separated by at
+least one cycle with ``ring_in_valid`` low. The first word of a packet is its
+header.
 
 .. table:: Header word
 
@@ -175,16 +177,17 @@ Pass-through and timing
 -----------------------
 
 Any other packet (one for another node, or any reply, including a reply that
-carries node number 3) is forwarded unchanged with one cycle of delay, word
-for word. The node sends its reply only after the register access has been
+carries node number 3) is forwarded unchanged with one cycle of delay, word for
+word. The node sends its reply only after the register access has been
 completed in the core domain, and the reply is itself a packet with at least
 one idle cycle before the next forwarded packet.
 
-A register access takes about 11 ``ring_clk`` cycles at the nominal clocks,
-from the idle cycle after the request to the reply header: two ring cycles to
-launch, two synchronizers in each direction and the access itself. A table
-access adds about four ``clk`` cycles. A write to a staged register can wait
-much longer, as described under Outcomes of meeting requests.
+A register access takes about ten ``ring_clk`` cycles at the nominal clocks,
+from the idle cycle after the request to the reply header, for the launch, two
+synchronizers in each direction and the access itself. A write transaction of
+this node therefore occupies the ring for about 15 cycles in all, and a table
+access takes no longer within that resolution. A write to a staged register can
+wait much longer, as described under Outcomes of meeting requests.
 
 One outstanding transaction
 ---------------------------
@@ -194,9 +197,9 @@ packet only after it has received the reply to the previous one. The node is
 busy from the cycle after the idle cycle that ends a request to node 3 until
 the last word of its reply is on ``ring_out_data``. A packet of any kind whose
 header arrives while the node is busy is lost whole (neither consumed nor
-forwarded), and the overrun bit is set in the status word of the next reply.
-A reply's overrun bit covers the packets lost after the previous reply
-started and before this one started, and it is cleared by being reported.
+forwarded), and the overrun bit is set in the status word of the next reply. A
+reply's overrun bit covers the packets lost after the previous reply started
+and before this one started, and it is cleared by being reported.
 
 Malformed packets
 -----------------
@@ -211,10 +214,10 @@ Reset and packet start
 While the ring is in reset, the node ignores ``ring_in_*`` and holds
 ``ring_out_valid`` low. A flop outside the reset keeps tracking
 ``ring_in_valid``, so after the reset a word counts as a header only if
-``ring_in_valid`` was low in the cycle before. A packet that was already running
-when the reset ended is ignored to its end. A packet that starts in the first
-cycle after the reset is accepted if ``ring_in_valid`` was low in the last cycle
-of the reset.
+``ring_in_valid`` was low in the cycle before. A packet that was already
+running when the reset ended is ignored to its end. A packet that starts in the
+first cycle after the reset is accepted if ``ring_in_valid`` was low in the
+last cycle of the reset.
 
 While the core is in reset, a request is answered with ``CORE_IN_RESET`` and no
 access is made.
@@ -247,9 +250,9 @@ reads zero.
 
 A staged register reads back its staged value. The active window and steps
 cannot be read. The staged and active copies are cleared by the core reset, so
-after it ``H = 1``, ``SCALE = 0``, all window coefficients and steps
-are 0. A ring reset leaves both copies as they are. The table is an SRAM
-and is never cleared, so it must be loaded after power-up.
+after it ``H = 1``, ``SCALE = 0``, all window coefficients and steps are 0. A
+ring reset leaves both copies as they are. The table is an SRAM and is never
+cleared, so it must be loaded after power-up.
 
 .. table:: CONTROL
 
@@ -347,8 +350,8 @@ the specification, section Configuration, commit and run.
 The decided configuration cannot change after the decision cycle, because the
 ring is the only writer of the staged copy. A core reset also clears both
 configuration copies, so a register write that the reset interrupts matters
-only for the table, where the entry then holds either its old or its new
-value. After a ring reset, a held staged write keeps the handshake open until
-the plane boundary, and the node takes one new request meanwhile and loses any
+only for the table, where the entry then holds either its old or its new value.
+After a ring reset, a held staged write keeps the handshake open until the
+plane boundary, and the node takes one new request meanwhile and loses any
 further packet.
 

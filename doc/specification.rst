@@ -13,8 +13,8 @@ Doppler FFT for each output cell. The bin magnitudes go to the CFAR detector.
 
 The block is one flat level, ``neckar_ciu``, in sky130hd at 90 MHz with nine
 SRAM macros. This document is its specification. The ports, the protocols and
-the register map are in the interface specification (``doc/interface.rst``),
-and the chip-level view is in the integration notes (``doc/integration.rst``).
+the register map are in the interface specification,
+and the chip-level view is in the integration notes.
 
 Units
 =====
@@ -45,12 +45,13 @@ Units
                          ``ciu_sync``
    ====================  ===========================  =========================================================
 
-The lane count is the parameter ``LANES``. The first synthesis gives 36,859
-cells with one lane, close to the 36,000 planned. The lane alone synthesizes
-to 19,128 cells, so two lanes would come to about 56,000, and ``LANES = 1``. One lane covers one hypothesis of a plane in
-2,048 cycles, and the floorplan below is drawn for it. Two lanes
-would need the second read port of each bank, whose data pins lie on the
-outer edge of the bank, so a change to ``LANES = 2`` reopens the floorplan.
+The lane count is the parameter ``LANES``. The current synthesis gives 36,520
+cells with one lane, close to the 36,000 planned. The lane alone synthesizes to
+19,236 cells, so two lanes would come to about 56,000, and ``LANES = 1``. One
+lane covers one hypothesis of a plane in 2,048 cycles, and the floorplan below
+is drawn for it. Two lanes would need the second read port of each bank, whose
+data pins lie on the outer edge of the bank, so a change to ``LANES = 2``
+reopens the floorplan.
 
 Number formats
 ==============
@@ -80,14 +81,14 @@ saturate. The other stages are sized so that they cannot overflow.
    ==========================  ==========================================================
 
 The accumulators cannot wrap. The largest range position is
-``63 * 1024 + 31 * 32767 = 1,080,289``, well inside the 22-bit range of
-plus or minus 2,097,152, and the same bound holds for ``y``.
+``63 * 1024 + 31 * 32767 = 1,080,289``, well inside the 22-bit range of plus or
+minus 2,097,152, and the same bound holds for ``y``.
 
 Plane storage and address mapping
 =================================
 
-The pulse compressor sends a plane pulse by pulse, with the cells of each
-pulse in ascending order. Sample ``s`` (0 to 2,047) is pulse ``s >> 6`` and cell
+The pulse compressor sends a plane pulse by pulse, with the cells of each pulse
+in ascending order. Sample ``s`` (0 to 2,047) is pulse ``s >> 6`` and cell
 ``s & 63``, and ``pc_last`` marks sample 2,047.
 
 A plane is held in one set of four 512x32 banks. The two sets are A (banks A0
@@ -100,8 +101,8 @@ Any 2x2 neighbourhood of the plane therefore holds exactly one sample in each
 bank, and one read of all four banks in one cycle gives the whole
 neighbourhood.
 
-For example, sample 329 is pulse 5, cell 9. It goes to bank ``2 * 1 + 1 = 3`` at
-word ``2 * 32 + 4 = 68``.
+For example, sample 329 is pulse 5, cell 9. It goes to bank ``2 * 1 + 1 = 3``
+at word ``2 * 32 + 4 = 68``.
 
 Processing order
 ================
@@ -112,14 +113,14 @@ output cells ``c`` from 0 to 63, and within each cell through the pulses ``p``
 from 0 to 31. Each step is one output point, and the lane takes one point per
 cycle, so one hypothesis takes 2,048 cycles.
 
-Cells keep to a frame of 32 cycles. Pulse 0 of a cell always falls in the
-cycle in which a free-running 5-bit frame counter is zero, and the counter is
-cleared by the core reset. The decision to start a cell is taken two cycles
-earlier, at frame position 30. Without a stall each cell starts 32 cycles
-after the previous one, and the lane always sees 32 consecutive points
-per cell. A start that has to wait (for room in the output queue, for a full
-plane or for ``RUN``) waits whole frames. We chose this rule because the
-streaming FFT can then never be stalled in the middle of a transform.
+Cells keep to a frame of 32 cycles. Pulse 0 of a cell always falls in the cycle
+in which a free-running 5-bit frame counter is zero, and the counter is cleared
+by the core reset. The decision to start a cell is taken two cycles earlier, at
+frame position 30. Without a stall each cell starts 32 cycles after the
+previous one, and the lane always sees 32 consecutive points per cell. A start
+that has to wait (for room in the output queue, for a full plane or for
+``RUN``) waits whole frames. We chose this rule because the streaming FFT can
+then never be stalled in the middle of a transform.
 
 Resampling and interpolation
 ============================
@@ -134,15 +135,15 @@ phase step ``DP``. For point (c, p) the accumulators hold
 Each accumulator is loaded at pulse 0 of a cell (``x = c << 10``, ``y = 0``,
 ``phi = 0``) and adds its step at each later pulse. From ``x`` and ``y`` we
 take the integer parts ``xi = x >> 10`` and ``yi = y >> 10`` and the weights
-``fx = (x >> 2) & 0xFF`` and ``fy = (y >> 2) & 0xFF``, which are the top eight of
-the ten fraction bits.
+``fx = (x >> 2) & 0xFF`` and ``fy = (y >> 2) & 0xFF``, which are the top eight
+of the ten fraction bits.
 
 The four neighbours are ``s00 = S(yi, xi)``, ``s01 = S(yi, xi + 1)``,
-``s10 = S(yi + 1, xi)`` and ``s11 = S(yi + 1, xi + 1)``, where ``S(pulse, cell)`` is
-the stored sample. The bank of parity (``a``, ``b``), with ``a`` the cell parity
-and ``b`` the pulse parity, supplies the neighbour whose cell is ``xi`` if
-``xi & 1 = a`` and ``xi + 1`` otherwise, and whose pulse is ``yi`` if ``yi & 1 = b``
-and ``yi + 1`` otherwise.
+``s10 = S(yi + 1, xi)`` and ``s11 = S(yi + 1, xi + 1)``, where
+``S(pulse, cell)`` is the stored sample. The bank of parity (``a``, ``b``),
+with ``a`` the cell parity and ``b`` the pulse parity, supplies the neighbour
+whose cell is ``xi`` if ``xi & 1 = a`` and ``xi + 1`` otherwise, and whose
+pulse is ``yi`` if ``yi & 1 = b`` and ``yi + 1`` otherwise.
 
 The lane interpolates I and Q separately:
 
@@ -152,8 +153,8 @@ The lane interpolates I and Q separately:
    a1 = s10 + (((s11 - s10) * fx) >> 8)
    v  = a0  + (((a1  - a0)  * fy) >> 8)
 
-Each result lies between its two inputs, so it fits 16 bits without
-saturation. Note that the floor rounds small negative steps away from zero. With
+Each result lies between its two inputs, so it fits 16 bits without saturation.
+Note that the floor rounds small negative steps away from zero. With
 ``s00 = 0``, ``s01 = -1`` and ``fx = 128``, for example, ``a0`` is -1.
 
 Outside the plane
@@ -161,9 +162,9 @@ Outside the plane
 
 A neighbour whose pulse is outside 0 to 31 or whose cell is outside 0 to 63
 counts as zero in both I and Q. Its bank is either not read or its word is
-replaced by zero, and the lane sees the same result either way. Near the
-edges the interpolation therefore fades towards zero, as if the plane were
-surrounded by empty cells.
+replaced by zero, and the lane sees the same result either way. Near the edges
+the interpolation therefore fades towards zero, as if the plane were surrounded
+by empty cells.
 
 Interpolation example
 ---------------------
@@ -186,8 +187,8 @@ Take ``DX = 0x0180`` (0.375 cells per pulse), ``DY = 0x0400`` and
    3      (1, 1)     5           11           69      ``s01``
    =====  =========  ==========  ===========  ======  =========
 
-With I values ``s00 = 1,000`` and ``s01 = 2,000``, ``a0 = 1,000 + 875 = 1,875``,
-and because ``fy`` is zero, ``v = a0``.
+With I values ``s00 = 1,000`` and ``s01 = 2,000``,
+``a0 = 1,000 + 875 = 1,875``, and because ``fy`` is zero, ``v = a0``.
 
 At the edge, cell 0 with ``DX = -0x0180`` gives ``x = -384`` at pulse 1. Then
 ``xi = -1`` and ``fx = 160`` (0.625). Neighbour ``s00`` lies at cell -1 and is
@@ -223,10 +224,10 @@ magnitudes until a window has been committed.
 Doppler FFT
 ===========
 
-Each cell's 32 windowed points ``x[n]``, in pulse order ``n = p``, pass
-through a streaming radix-2^2 decimation-in-frequency FFT with single-path
-delay feedback. We specify it in array form, in which position ``q`` is the
-place of a value in the stream.
+Each cell's 32 windowed points ``x[n]``, in pulse order ``n = p``, pass through
+a streaming radix-2^2 decimation-in-frequency FFT with single-path delay
+feedback. We specify it in array form, in which position ``q`` is the place of
+a value in the stream.
 
 .. table:: FFT stages in stream order
 
@@ -252,8 +253,8 @@ right by one, and this happens before any twiddle that follows. Multiplying by
 
 The twiddles are ``W(m) = (wr, wi)`` with
 ``wr = floor(16,384 * cos(2 * pi * m / 32) + 0.5)`` and
-``wi = floor(-16,384 * sin(2 * pi * m / 32) + 0.5)``. Twiddle 1 uses
-values of ``m`` up to 21 and twiddle 2 uses 0, 4, 8 and 12. For example
+``wi = floor(-16,384 * sin(2 * pi * m / 32) + 0.5)``. Twiddle 1 uses values of
+``m`` up to 21 and twiddle 2 uses 0, 4, 8 and 12. For example
 ``W(1) = (16,069, -3,196)`` and ``W(4) = (11,585, -11,585)``. The multiply is
 
 .. code-block:: text
@@ -265,8 +266,8 @@ After stage E, position ``q`` holds bin ``k = bitreverse5(q)``. A reorder
 buffer releases the bins in natural order, 0 to 31. The result is the DFT
 ``X[k] = sum of x[n] * exp(-j * 2 * pi * n * k / 32)``, divided by 2 for each
 set bit of ``SCALE``, up to rounding. With ``SCALE = 0`` the worst input needs
-22-bit signed components at the output, and each stage is sized for its
-worst case.
+22-bit signed components at the output, and each stage is sized for its worst
+case.
 
 FFT example
 -----------
@@ -276,8 +277,8 @@ and (1,000, 0) with ``SCALE = 0x1F``, and zero in the other bins.
 
 A single point (1,000, 0) at ``n = 1`` with ``SCALE = 0x00`` gives
 ``X[k] = 1,000 * exp(-j * 2 * pi * k / 32)``. The array form yields bin 1 =
-(981, -195) and bin 4 = (707, -707), with the twiddle rounding visible in
-bin 1.
+(981, -195) and bin 4 = (707, -707), with the twiddle rounding visible in bin
+1.
 
 Magnitude
 =========
@@ -290,13 +291,14 @@ The magnitude of bin (re, im) is estimated as
    mag = min(65535, m + (n >> 2) + (n >> 3))
 
 The estimate reads up to about 7% high (near ``n / m = 3/8``) and 3% low (at
-``n = m``). For bin 4 above it gives ``707 + 176 + 88 = 971`` against a true 1,000.
+``n = m``). For bin 4 above it gives ``707 + 176 + 88 = 971`` against a true
+1,000.
 
 Output packing
 ==============
 
-Each cell gives 32 magnitudes in bin order, packed into 11 words
-``j = 0`` to 10.
+Each cell gives 32 magnitudes in bin order, packed into 11 words ``j = 0`` to
+10.
 
 .. table:: Detector word
 
@@ -310,12 +312,12 @@ Each cell gives 32 magnitudes in bin order, packed into 11 words
    ================  ===========================================================
 
 ``plane[0]`` is the least bit of a count of the planes that the reader has
-started since the core reset, so the first plane read after a reset is 0.
-Words leave in processing order: hypotheses ascending, cells ascending, words
+started since the core reset, so the first plane read after a reset is 0. Words
+leave in processing order: hypotheses ascending, cells ascending, words
 ascending.
 
-For example, the last word of cell 9 in hypothesis 2 of the first plane has
-the tag ``(2 << 10) | (9 << 4) | 10 = 0x089A`` and holds bins 30 and 31.
+For example, the last word of cell 9 in hypothesis 2 of the first plane has the
+tag ``(2 << 10) | (9 << 4) | 10 = 0x089A`` and holds bins 30 and 31.
 
 Pipeline and latency
 ====================
@@ -338,56 +340,57 @@ registered, and the consumers of an accumulator read a registered copy.
    capture register                     ``ciu_read_fabric``          ``R + 2``
    set select, parity steering and      ``ciu_read_fabric``          ``R + 3``
    lane input register
-   lane (``LATENCY`` = 86)              ``ciu_lane``                 bin 0 at ``R + 89``
-   packing and queue write              ``ciu_output_queue``         word 0 written at ``R + 91``
-   output register                      ``ciu_output_queue``         word 0 on ``det_data`` at ``R + 93``
+   lane (``LATENCY`` = 85)              ``ciu_lane``                 bin 0 at ``R + 88``
+   packing and queue write              ``ciu_output_queue``         word 0 written at ``R + 90``
+   output register                      ``ciu_output_queue``         word 0 on ``det_data`` at ``R + 92``
    ===================================  ===========================  ====================================
 
-The lane's 86 cycles are its input register (1), the interpolator (4), the
-rotator and window (5), the FFT (42), the magnitude (2) and the reorder buffer
-(32). The lane exports the figure as ``LATENCY``. We call ``L`` the number of
+The lane's 85 cycles are the interpolator (4), the rotator and window (5), the
+FFT (42), the magnitude (2) and the reorder buffer (32). The lane has no input
+register of its own, because the read fabric registers every lane input at the
+lane. The lane exports the figure as ``LATENCY``. We call ``L`` the number of
 cycles from the read address of pulse 0 to bin 0 entering the output queue, so
-``L = 3 + 86 = 89``. Pulse ``p`` follows pulse 0 by ``p`` cycles through each
+``L = 3 + 85 = 88``. Pulse ``p`` follows pulse 0 by ``p`` cycles through each
 stage, and word ``j`` of a cell is written to the queue with bin ``3j + 2``
 (word 10 with bin 31).
 
 Throughput and the output queue
 ===============================
 
-Without back-pressure the lane produces one point per cycle, so one
-hypothesis takes 2,048 cycles and a plane of ``H`` hypotheses
-``2,048 * H`` cycles, as long as the next plane is full in time (see Planes
-and the ping-pong sets). The sustained workload run measures this figure, and
-the specification's limit for it is 2,048 cycles per hypothesis.
+Without back-pressure the lane produces one point per cycle, so one hypothesis
+takes 2,048 cycles and a plane of ``H`` hypotheses ``2,048 * H`` cycles, as
+long as the next plane is full in time (see Planes and the ping-pong sets). The
+sustained workload run measures this figure, and the specification's limit for
+it is 2,048 cycles per hypothesis.
 
-Back-pressure from the detector stops the address generator, never the lane.
-At each start decision, a cell is started only when the output queue has room
-for its own 11 words on top of the words stored in the queue and the words
-still owed by the cells already started. The lane then always has somewhere
-to put its output, and the FFT never stalls in mid-transform.
+Back-pressure from the detector stops the address generator, never the lane. At
+each start decision, a cell is started only when the output queue has room for
+its own 11 words on top of the words stored in the queue and the words still
+owed by the cells already started. The lane then always has somewhere to put
+its output, and the FFT never stalls in mid-transform.
 
 The queue depth follows from how long a cell holds its credit. The credit is
 checked at the start decision, four cycles before ``R``. The last word of the
 cell is written at ``R + L + 31`` and leaves the queue one cycle later at the
-earliest, and the queue's count drops in the cycle after that. Counted from
-the start decision, a cell therefore holds credit for ``4 + L + 33 = L + 37``
+earliest, and the queue's count drops in the cycle after that. Counted from the
+start decision, a cell therefore holds credit for ``4 + L + 33 = L + 37``
 cycles when the detector takes a word every cycle. Start decisions come at
-32-cycle intervals, so at each decision ``ceil((L + 37) / 32)`` cells, the new one
-included, need credit, and the queue must hold
+32-cycle intervals, so at each decision ``ceil((L + 37) / 32)`` cells, the new
+one included, need credit, and the queue must hold
 
 .. code-block:: text
 
    depth >= 11 * ceil((L + 37) / 32) words per lane
 
 for traffic without back-pressure to start a cell at every frame. With
-``L = 89`` this is ``11 * ceil(126 / 32) = 44`` words, which is the depth of
-``ciu_output_queue``. At each decision the queue then holds 33
-committed words, the most that still admits a cell, so the margin is two
-cycles of latency. ``L`` may grow to 91 (a lane ``LATENCY`` of 88) before a frame
-is lost. The architecture plan (section Ports) gives the shorter form
-``11 * ceil((L + 32) / 32)``, which leaves out the five cycles of decision lead
-and credit return. It gives the same 44 words at ``L = 89`` but would accept
-``L`` up to 96.
+``L = 88`` this is ``11 * ceil(125 / 32) = 44`` words, which is the depth of
+``ciu_output_queue``. At each decision the queue then holds 33 committed words,
+the most that still admits a cell, and ``L`` may grow to 91 (a lane ``LATENCY``
+of 88) before a frame is lost, a margin of three cycles. The architecture plan
+(section Ports) gives the shorter form ``11 * ceil((L + 32) / 32)``, which
+leaves out the four cycles from the start decision to the read address and the
+cycle of credit return. It gives the same 44 words at ``L = 88`` but would
+accept ``L`` up to 96.
 
 Planes and the ping-pong sets
 =============================
@@ -417,16 +420,21 @@ Refilling in time
 -----------------
 
 The next plane starts without a lost frame only if it is full at the start
-decision of the current plane's last cell. Its set is released five cycles
-after the current plane's first cell start, so the input must deliver all
-2,048 samples within ``2,048 * H - 6`` cycles, counting from the cycle in which
-``pc_ready`` rises. For ``H`` of 2 or more this leaves at least 2,042 idle
-cycles. For ``H = 1`` it cannot be done, even at one sample per cycle. The
-plane is then complete six cycles after the decision, its first cell starts
-one frame late, and a plane of one hypothesis takes 2,080 cycles in steady
-state. The throughput figure of 2,048 cycles per hypothesis is therefore
-measured with ``H`` of 2 or more. With two sets the only way round this would
-be to read a plane before it is complete, which the plane rules exclude.
+decision of the current plane's last cell. Its set is the one that the plane
+before was read from, and that set is released five cycles after the frame
+boundary that ended the plane before. When the current plane started at that
+boundary, the input has ``2,048 * H - 6`` cycles, counting from the cycle in
+which ``pc_ready`` rises, to deliver all 2,048 samples. For ``H`` of 2 or more
+this leaves at least 2,042 idle cycles.
+
+For ``H = 1`` it cannot be done, even at one sample per cycle. The next plane
+is complete six cycles after the decision, and its first cell starts one frame
+late. That late start gives the plane after it 32 more cycles, which is enough,
+so at ``H = 1`` and the full input rate the planes take 2,048 and 2,080 cycles
+by turns, 2,064 on average. The throughput figure of 2,048 cycles per
+hypothesis is therefore measured with ``H`` of 2 or more. With two sets the
+only way round this would be to read a plane before it is complete, which the
+plane rules exclude.
 
 Configuration, commit and run
 =============================
@@ -439,8 +447,8 @@ until it has.
 Decision point
 --------------
 
-The address generator registers the steps of the next hypothesis at the
-first point (cell 0, pulse 0) of the current one. The decision point of plane
+The address generator registers the steps of the next hypothesis at the first
+point (cell 0, pulse 0) of the current one. The decision point of plane
 ``n + 1`` is the first point of the last hypothesis of plane ``n``, where the
 steps of hypothesis 0 of plane ``n + 1`` are registered. With ``H = 1`` this is
 the first point of plane ``n`` itself, the cycle after its plane boundary.
@@ -470,8 +478,9 @@ mask and the tag with each cell. The tail of a plane in the lane therefore
 keeps the values of that plane while the next plane starts behind it.
 
 Writing the full configuration takes about 130 ring writes, roughly 0.1 ms at
-the nominal ring clock (an estimate for a ring of one node). At ``H = 1`` that is
-about five planes, and the staged copy keeps processing undisturbed meanwhile.
+the nominal ring clock (an estimate for a ring of one node). At ``H = 1`` that
+is about four planes, and the staged copy keeps processing undisturbed
+meanwhile.
 
 Run and stop
 ------------
@@ -487,8 +496,8 @@ read and a write of one address in the same cycle give undefined read data on
 these macros. A table access while running is refused. While the block is
 stopped, a full writing set waits with ``pc_ready`` low, so the pulse
 compressor is held for as long as the table load takes. A table load is 256
-ring writes of about 16 ring cycles each, about 0.2 ms (an estimate for a ring
-of one node), which is nine planes at ``H = 1``. The table is therefore loaded
+ring writes of about 15 ring cycles each, about 0.2 ms (an estimate for a ring
+of one node), which is eight planes at ``H = 1``. The table is therefore loaded
 between dwells.
 
 Clocks, modes and resets
@@ -513,36 +522,36 @@ Clocks, modes and resets
    ``shift``  1            1                both 40 ns
    =========  ===========  ===============  ==========================================
 
-The clock domains meet only in the ring node, whose handshake signals and
-view of the core reset pass two-flop synchronizers (``ciu_sync``). The held
-address, data and result words are read only after the synchronized handshake
-signal that announces them.
+The clock domains meet only in the ring node, whose handshake signals and view
+of the core reset pass two-flop synchronizers (``ciu_sync``). The held address,
+data and result words are read only after the synchronized handshake signal
+that announces them.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each passes
-through a two-flop synchronizer clocked in its domain (``ciu_reset_sync``), which
-samples the port as data. The internal reset therefore asserts and releases two
-or three edges after the port changes, always on a clock edge, and no port
-changes in the middle of a cycle. The clock must run while a reset is low.
-While ``test_mode`` is high the synchronizers are bypassed and the ports act
-directly.
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each
+passes through a two-flop synchronizer clocked in its domain
+(``ciu_reset_sync``), which samples the port as data. The internal reset
+therefore asserts and releases two or three edges after the port changes,
+always on a clock edge, and no port changes in the middle of a cycle. The clock
+must run while a reset is low. While ``test_mode`` is high the synchronizers
+are bypassed and the ports act directly.
 
 A core reset alone clears the input stage (which then discards up to the next
 ``pc_last``), the plane control (both sets free, set A writing), the
-configuration (staged and active, so ``H = 1``, ``SCALE = 0``, a zero window and
-zero steps), ``CONTROL`` and ``STATUS``, the address generator with its frame
-counter and plane count, the valid flags of the read fabric and the lane, the
-output queue and the core side of the ring handshake. Words in the lane and in
-the queue are lost, and ``det_valid`` falls even if its word has not been taken.
-Samples in either set are lost. The banks and the table keep their contents.
-The ring keeps running and answers requests with ``CORE_IN_RESET``, and a
-register access in flight is withdrawn (see the interface specification,
+configuration (staged and active, so ``H = 1``, ``SCALE = 0``, a zero window
+and zero steps), ``CONTROL`` and ``STATUS``, the address generator with its
+frame counter and plane count, the valid flags of the read fabric and the lane,
+the output queue and the core side of the ring handshake. Words in the lane and
+in the queue are lost, and ``det_valid`` falls even if its word has not been
+taken. Samples in either set are lost. The banks and the table keep their
+contents. The ring keeps running and answers requests with ``CORE_IN_RESET``,
+and a register access in flight is withdrawn (see the interface specification,
 section Outcomes of meeting requests).
 
-A ring reset alone clears the ring node: the parser, the transaction state,
-the reply sequencer, the overrun flag and ``ring_out_*``. The node ignores
+A ring reset alone clears the ring node: the parser, the transaction state, the
+reply sequencer, the overrun flag and ``ring_out_*``. The node ignores
 ``ring_in_*`` and holds ``ring_out_valid`` low, and after the reset it parses
 only from a packet start. The crossing's address, data and result registers
 have no reset and hold their values, so an access that the core has already
@@ -552,8 +561,8 @@ configuration and goes on processing.
 Minimum reset lengths
 ---------------------
 
-Each reset must be long enough for its domain and for the handshake
-between the domains.
+Each reset must be long enough for its domain and for the handshake between the
+domains.
 
 * The ring side must see a core reset for at least one ``ring_clk`` cycle.
   Otherwise a request raised while the core is in reset would wait for ever,
@@ -575,9 +584,9 @@ between the domains.
   state, busy and acknowledge need two edges to hold real levels before the
   reset releases. Each internal reset can be one cycle shorter than its port.
 
-The second case sets the core reset at three ``ring_clk`` cycles and two ``clk``
-cycles, and the last sets the ring reset at three ``ring_clk`` cycles. We round
-both up by one cycle of margin:
+The second case sets the core reset at three ``ring_clk`` cycles and two
+``clk`` cycles, and the last sets the ring reset at three ``ring_clk`` cycles.
+We round both up by one cycle of margin:
 
 .. table:: Minimum reset lengths
 
@@ -591,18 +600,18 @@ both up by one cycle of margin:
 The ``clk`` bound of ``rst_n`` covers the core's needs of five edges with
 margin, and it counts only when ``ring_clk`` runs much faster than its nominal
 20 MHz. The resets may be asserted and released in any order and at any time,
-alone or together. Until a synchronizer has asserted, the outputs of its
-domain have no meaning after power-up.
+alone or together. Until a synchronizer has asserted, the outputs of its domain
+have no meaning after power-up.
 
 Scan
 ----
 
 All flops are scan flops. There are eight chains, chains 0 to 6 on ``clk`` and
 chain 7 on ``ring_clk``, so no chain mixes the two domains. They are stitched
-by location after global placement. Clock gates are ``sky130_fd_sc_hd__sdlclkp``
-cells behind ``ciu_clock_gate``, with ``scan_en`` on the test enable. Each
-memory wrapper forces both chip selects inactive while ``scan_en`` is high, so
-shifting never writes a bank or the table.
+by location after global placement. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind ``ciu_clock_gate``, with ``scan_en``
+on the test enable. Each memory wrapper forces both chip selects inactive while
+``scan_en`` is high, so shifting never writes a bank or the table.
 
 Floorplan
 =========
@@ -610,27 +619,27 @@ Floorplan
 The outline is a rectangle 1.4 times as wide as it is high. Utilization counts
 standard cells and macros over the core area, as the floorplan tool and the
 sign-off report count it, and starts at 45%. The standard-cell area counted is
-that of the synthesized netlist with each flop at the area of its scan
-version, before taps, buffering and the clock tree. The core sits 10.12 um
-inside the die on the west and east and 10.88 um on the north and south, and
-its sides are rounded to whole sites and rows.
+that of the synthesized netlist with each flop at the area of its scan version,
+before taps, buffering and the clock tree. The core sits 10.12 um inside the
+die on the west and east and 10.88 um on the north and south, and its sides are
+rounded to whole sites and rows.
 
 The eight banks take ``8 * 683.10 * 416.54 um^2 = 2.276 mm^2`` and the table
 ``479.78 * 397.50 um^2 = 0.191 mm^2``, 2.467 mm^2 of macros in all. With an
 estimated 0.5 mm^2 of standard cells the core is
-``(0.5 + 2.467) / 0.45 = 6.59 mm^2``, which gives a die of about 3,064 by
-2,188 um and a core of about 3,043 by 2,168 um. The first synthesis gives
-0.531 mm^2 after scan replacement, and the floorplan then draws a die of
-3,079.7 by 2,200.5 um around a core of 3,059.5 by 2,178.7 um. The outline is
+``(0.5 + 2.467) / 0.45 = 6.59 mm^2``, which gives a die of about
+3,064 by 2,188 um and a core of about 3,043 by 2,168 um. The current netlist
+gives 0.525 mm^2 after scan replacement, and the floorplan then draws a die of
+3,076.5 by 2,197.8 um around a core of 3,056.2 by 2,176.0 um. The outline is
 fixed at RTL freeze from that day's netlist, and RTL freeze has not happened
 yet, so these figures will still move.
 
 The width has a floor. Four banks and three 60 um gaps take
-``4 * 683.1 + 3 * 60 = 2,912 um``, and with 30 um end strips the core must be at
-least 2,972 um wide. At 1.4:1 and 45% that width is reached with about
+``4 * 683.1 + 3 * 60 = 2,912 um``, and with 30 um end strips the core must be
+at least 2,972 um wide. At 1.4:1 and 45% that width is reached with about
 0.37 mm^2 of standard cells. A wider core keeps the 60 um gaps and widens the
-end strips (65 um at 0.5 mm^2). A narrower one narrows the gaps, and the
-floorplan stops with an error below 45 um.
+end strips (71.9 um with the current netlist). A narrower one narrows the gaps,
+and the floorplan stops with an error below 45 um.
 
 .. code-block:: text
 
@@ -648,21 +657,22 @@ floorplan stops with an error below 45 um.
       +------------------------------------------------------------+
       west: pc_*       south: clk, ring_clk, resets, scan
 
-The banks stand in two rows of four, with bank ``k`` of set A above bank ``k`` of
-set B in column ``k``. Unmirrored, a bank has its read port's data
-pins (``dout1``) on the north edge and port 0 (``din0``, ``dout0``, ``wmask0``) on
+The banks stand in two rows of four, with bank ``k`` of set A above bank ``k``
+of set B in column ``k``. Unmirrored, a bank has its read port's data pins
+(``dout1``) on the north edge and port 0 (``din0``, ``dout0``, ``wmask0``) on
 the south edge. The top row is mirrored about the x axis (MX) and the bottom
-row is not (R0), so all ``dout1`` pins face the central channel and all port 0 pins
-faces a strip of standard-cell rows along the north or south edge. Several
+row is not (R0), so all ``dout1`` pins face the central channel and all port 0
+pins face a strip of standard-cell rows along the north or south edge. Several
 ``addr1`` pins lie on the east and far edges of a bank, so the gaps keep rows
 for their drivers. Soft blockages keep the placer's cells out of the gaps,
 whose mouths overflowed otherwise, while repair buffers may still go there.
 
 The rows are placed at least 50 um from the core's north and south edges. The
 channel-facing edge of each row is aligned 0.8 um above a multiple of 6.9 um,
-which kept the pins of stacked SRAMs routable. At 0.5 mm^2 the channel is then
-about 1,228 um high. Each capture register sits within about 100 um of its
-``dout1`` pin, because ``dout1`` drives at most 27.6 fF.
+which kept the pins of stacked SRAMs routable. With the current netlist the
+channel is then 1,235 um high and the write strips 51 and 56 um. Each capture
+register sits within about 100 um of its ``dout1`` pin, because ``dout1``
+drives at most 27.6 fF.
 
 The table (R0) stands at the west end of the channel, in column 0, 80 um above
 the bottom row, with its ``dout1`` pins on its north edge facing up into the
@@ -689,34 +699,36 @@ and cells, and row pieces shorter than 14 um are dropped.
 Power plan
 ==========
 
-The grid uses met1 rails along the rows, met4 stripes (vertical, 1.6 um wide
-at a 55.2 um pitch) and met5 stripes (horizontal, 3.2 um wide at a 54.4 um
-pitch). Signals use met1 to met4. The met5 stripes cross each macro and drop
-onto its met4 supply ring, with a 2 um halo around each macro. The met5
-stripes run to the west and east edges, where they form the block's supply
-pins, as the chip's core ring feeds a hard block. Static IR drop must stay
-within 3% of the supply on each rail, measured from those pins.
+The grid uses met1 rails along the rows, met4 stripes (vertical, 1.6 um wide at
+a 55.2 um pitch) and met5 stripes (horizontal, 3.2 um wide at a 54.4 um pitch).
+Signals use met1 to met4. The met5 stripes cross each macro and drop onto its
+met4 supply ring, with a 2 um halo around each macro. The met5 stripes run to
+the west and east edges, where they form the block's supply pins, as the chip's
+core ring feeds a hard block. Static IR drop must stay within 3% of the supply
+on each rail, measured from those pins.
 
 For IR analysis each bank is taken at 5 mW and the table at 2 mW in total.
-These are estimates from typical-only models. The Liberty views already charge
-27.6 pJ for each clock cycle of a bank port (2.49 mW at 90 MHz) and 19.2 pJ
-for a table port (1.73 mW), whether the port is selected or not. Adding 5 mW
-and 2 mW on top would analyse about twice the stated power, so the analysis
-adds to each macro only the difference between its allowance and what the
-workload's activity already charges, and the flow records that split. Port
-clocks are gated by their chip select, so an idle port costs nothing in the
-Liberty view either. For example, a bank whose read port runs every cycle
-while its write port is idle is already charged 2.49 mW, so 2.51 mW is added,
-and the table with only its read port running is charged 1.73 mW, so 0.27 mW
-is added.
+These are estimates from typical-only models. The Liberty views, which are
+typical only as well, already charge 27.6 pJ for each clock cycle of a bank
+port (2.49 mW at 90 MHz) and 19.2 pJ for a table port (1.73 mW), whether the
+port is selected or not. Adding 5 mW and 2 mW on top would analyse about twice
+the stated power. Sign-off adds a fixed power to each macro on top of its
+Liberty charge at the workload's activity, so the figure configured there is
+only the difference, and the split is recorded with it. The flow's own IR
+analysis runs without the workload and sets each macro directly to its
+allowance. Port clocks are gated by their chip select, so an idle port costs
+nothing in the Liberty view either. At the workload's activity the Liberty
+views charge a bank 0.64 mW and the table 0.82 mW on average, so sign-off adds
+4.36 mW to each bank and 1.18 mW to the table (``power.macro_mw`` in
+``signoff/neckar_ciu.toml``). All four figures are estimates.
 
 Budgets
 =======
 
-All figures are at ss, 100 C, 1.60 V with the 0.33 ns setup uncertainty and
-5% OCV on cells and nets. Figures through a macro are estimates,
-because the macros' Liberty views are typical only, and their delays get a 10%
-derate each way in place of the OCV.
+All figures are at ss, 100 C, 1.60 V with the 0.33 ns setup uncertainty and 5%
+OCV on cells and nets. Figures through a macro are estimates, because the
+macros' Liberty views are typical only, and their delays get a 10% derate each
+way in place of the OCV.
 
 Bank read data
 --------------
@@ -770,11 +782,11 @@ path within 3.58 ns. Hold has no meaning on the reset inputs and between the
 unrelated clocks, so those paths are exempt from hold checks.
 
 The address and write-mask pins of the macros carry a 0.04 ns slew limit that
-no cell meets. They are listed as macro pins, and the block's transition
-limit applies there instead.
+no cell meets. They are listed as macro pins, and the block's transition limit
+applies there instead.
 
-Placed timing at ss, with scan flops, clock gates, OCV and uncertainty, must
-be within about 5% of the period before detailed routing is judged.
+Placed timing at ss, with scan flops, clock gates, OCV and uncertainty, must be
+within about 5% of the period before detailed routing is judged.
 
 Revisions
 =========
@@ -795,25 +807,30 @@ numbers:
    =========================  ====================  =======================
 
 The hold figure comes from fast-corner correlation on the first lot, and the
-transition figure from the reliability rule for ten-year marine
-qualification. The ECO may add, resize and move cells, up to 3% of the
-instances, and may resize clock buffers. Macros, pins, outline and the
-clock-tree structure stay as they are. Setup must still close at ss with no
-new violations, hold buffers must stay under 8% of the cell area, and the
-result must be proved equivalent to the frozen netlist.
+transition figure from the reliability rule for ten-year marine qualification.
+The ECO may add, resize and move cells, up to 3% of the instances, and may
+resize clock buffers. Macros, pins, outline and the clock-tree structure stay
+as they are. Setup must still close at ss with no new violations, hold buffers
+must stay under 8% of the cell area, and the result must be proved equivalent
+to the frozen netlist.
 
 The frozen RTL and scripts stay untouched, so that the build can rebuild the A
 database. The ECO is a script on that database, any RTL or test change for it
 is a patch in ``eco/`` that the build applies to a copy, and the B stepping has
 its own sign-off configuration (``signoff/neckar_ciu_b.toml``) with the same
 locked limits, a table of the frozen design and its own targets. Its
-constraints set the 1.0 ns transition and add a clock entry for ``clk`` and
-``ring_clk`` with 0.06 ns hold uncertainty.
+constraints (``constraints/neckar_ciu_b_func.sdc`` and
+``constraints/neckar_ciu_b_shift.sdc``) set the 1.0 ns transition and the
+0.06 ns hold uncertainty, and its configuration adds a clock entry for ``clk``
+and ``ring_clk`` with that hold uncertainty, which tightens the locked
+catch-all. The locked 1.5 ns transition limit cannot be set twice, so the
+electrical check holds the B layout to the SDC's 1.0 ns.
 
 Because the clock tree cannot be rebuilt in B, it meets 1.0 ns transition in
-the A stepping already. The A floorplan keeps the density low near the output
-queue and the read fabric, where the B repair is expected to add cells. The
-base repair keeps its usual slew and hold margins. Before the A freeze we
-count the instances that a repair at the B limits would touch on the A
-database, so that the 3% cap is known to hold. That count has not been made
-yet, because RTL freeze has not happened.
+the A stepping already. Global placement spreads the cells to a target density
+of 55%, which leaves room for the cells that the B repair adds, most of them
+expected near the output queue and the read fabric. The base repair keeps its
+usual slew and hold margins. Before the A freeze we count the instances that a
+repair at the B limits would touch on the A database, so that the 3% cap is
+known to hold. That count has not been made yet, because RTL freeze has not
+happened.

@@ -1,0 +1,238 @@
+=========================
+Neckar-CIU design review
+=========================
+
+Before any design work the architecture plan was read against the requirements
+by a review independent of its writing, which worked concrete cases through it
+and kept only faults that it could show. The plan was then fixed. The tables below
+keep the result: the review's findings R1 to R11, the cases of a second reading
+of the fixed plan, and what a reading of the specification against the RTL
+found. A run named ``bench run +test=NAME`` is a run of the self-checking
+testbench.
+
+Findings of the plan review
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - R1
+     - With ``det_ready`` low and two cells in flight, the admission rule let a
+       third cell start whose 11 words had no place. A queue of 14 to 20 words
+       also started cells only every 49 to 80 cycles, over 3,100 cycles per
+       hypothesis.
+     - serious
+     - A cell is admitted only with room for its own 11 words and all words
+       owed. The depth follows from the latency (44 words, see the
+       specification, section Throughput and the output queue).
+     - ``bench run +test=backpressure`` (long stalls, no word lost) and
+       ``bench run +test=workload`` (throughput figure)
+   * - R2
+     - Three ring writes per hypothesis and a full reload of 13 to 19 us
+       against a 22.8 us plane tore the configuration at a plane boundary, and
+       the tail of the old plane took the new window and scaling.
+     - serious
+     - Staged and active copies, a commit bit with a status bit, and window,
+       scaling and tag carried with each point or cell down the lane.
+     - ``bench run +test=commit``
+   * - R3
+     - A stop acting at a plane boundary never took effect after the last
+       plane of a dwell, and the next dwell needed the new table.
+     - serious
+     - Run and stop act at the next hypothesis boundary. ``STOPPED`` rises
+       when the last table read is captured, and table accesses are refused
+       otherwise.
+     - ``bench run +test=stop_table``
+   * - R4
+     - Swapping the sets only after the last capture left at least four idle
+       cycles per plane.
+     - serious
+     - The reading set moves in the cycle after the last read address, a set
+       bit travels with each read, and the old set is released at its last
+       capture.
+     - ``bench run +test=workload`` (cycles per hypothesis over at least two
+       planes)
+   * - R5
+     - An asynchronous core reset 5 ns into a cycle changed ``det_*`` and
+       ``pc_ready`` after their budgets, and a release in mid-plane shifted
+       every later plane.
+     - serious
+     - Both resets are synchronized on assertion and release. The input stage
+       discards up to the first ``pc_last`` after reset and resynchronizes on a
+       misplaced ``pc_last``.
+     - ``bench run +test=core_reset`` and ``bench run +test=framing``
+   * - R6
+     - A ring reset cleared the held address and data under the core, a core
+       reset cleared read data that the ring then answered as OK, and words
+       arriving during the ring reset were lost.
+     - serious
+     - A four-phase handshake with unreset held registers, a requester that
+       waits for the handshake to close after either reset, and a node that
+       ignores ``ring_in_*`` in reset and restarts at a packet start.
+     - ``bench run +test=core_reset``, ``bench run +test=ring_reset`` and
+       ``bench run +test=reset_length`` (each reset in each cycle of a crossing)
+   * - R7
+     - Nets between 1.0 and 1.5 ns and hold paths within 20 ps in the A
+       stepping all become B changes, which could exceed the 3% instance cap.
+     - serious
+     - The clock tree meets 1.0 ns from the start, the base repair keeps its
+       margins, and the instances that a B repair would touch are counted on
+       the A database before the A freeze.
+     - count at RTL freeze, not yet made
+   * - R8
+     - Port 0's data pins lie on the outer edge of each bank, so a second
+       lane's capture flops would sit in the write strips.
+     - serious
+     - The floorplan is drawn for ``LANES = 1``, and two lanes reopen it.
+     - the first synthesis's cell count with the choice of ``LANES``, recorded
+       in ``runs/``
+   * - R9
+     - Adding 5 mW per bank and 2 mW for the table on top of the Liberty
+       views' port power analyses about twice the stated power.
+     - minor
+     - The analysis adds only the difference to each allowance, the split is
+       recorded, and port clocks are gated.
+     - the IR analysis of the sign-off run, with the split recorded in
+       ``runs/``
+   * - R10
+     - Four banks and three 60 um gaps need 2,912 um, and the core is narrower
+       than 2,972 um below about 0.37 mm^2 of standard cells.
+     - minor
+     - The outline comes from the netlist after scan replacement, the width is
+       checked at RTL freeze, and narrower gaps (down to 45 um) are the
+       fallback.
+     - count at RTL freeze, not yet made
+   * - R11
+     - The FFT emits bins in bit-reversed order, which the tag cannot describe
+       slot by slot.
+     - minor
+     - Bins leave in natural order after a reorder buffer, and the
+       specification states the packing of 11 words per cell.
+     - ``bench run +test=workload`` and ``bench run +test=edges`` (each word
+       against the reference model)
+
+Second reading of the plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - S1
+     - A commit that arrived after the first steps of the next plane had been
+       preloaded gave that plane a mixed configuration, and a commit written
+       while stopped after reset never took effect, because no plane boundary
+       came.
+     - serious
+     - The decision point rule, with staged writes held up to the boundary,
+       and a commit that takes effect at once while no plane is read.
+     - ``bench run +test=commit``
+   * - S2
+     - Back-to-back ring packets overran the four-phase handshake.
+     - serious
+     - One outstanding transaction on the whole ring, and an overrun bit in the
+       next reply for packets lost while the node is busy.
+     - ``bench run +test=ring_protocol``
+   * - S3
+     - After a ring reset the node could not tell a packet start from a word in
+       the middle of a packet.
+     - serious
+     - Packets are unbroken runs of ``ring_in_valid`` with an idle cycle
+       between them, and ``ring_in_valid`` is tracked through the reset.
+     - ``bench run +test=ring_reset``
+
+Reading of the specification
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - C1
+     - The frame rule against the swap at ``H = 1``. The old set is released
+       five cycles after the new plane's first cell start, so the next plane
+       can be full at the earliest six cycles after the start decision of the
+       current plane's last cell. Every second plane then starts a frame late,
+       and planes of one hypothesis take 2,064 cycles on average, above the
+       2,048 limit.
+     - serious
+     - None in the design, because two sets cannot be refilled in less than a
+       plane. The specification states the figures, and the throughput is
+       measured with ``H`` of 2 or more.
+     - ``bench run +test=workload`` (the figure at ``H = 4``, and at most
+       2,080 cycles per plane at ``H = 1``, where it measured 2,064)
+   * - C2
+     - The commit decision point. A staged write made in the decision cycle
+       itself, with a commit pending, reaches the active copy at the boundary
+       but not the hypothesis-0 steps that were registered in that cycle. At
+       ``H = 1`` the decision cycle follows the boundary directly, so a staged
+       write held over the boundary is made in the next decision cycle, and a
+       second ``COMMIT`` written after the first decision tears plane
+       ``n + 2``.
+     - serious
+     - Staged writes are held from the decision cycle inclusive when a commit
+       is pending. The configuration RTL does not yet do this, and until it
+       does, the software rule of C5 avoids the case.
+     - ``bench run +test=commit``, which does not yet place a staged write on
+       the decision cycle or run a second commit at ``H = 1``
+   * - C3
+     - Queue depth against the real latency. The plan's rule
+       ``11 * ceil((L + 32) / 32)`` leaves out four cycles between the start
+       decision and the read address and one cycle of credit return, so it
+       would accept a lane latency up to 93 where 88 is the real limit for 44
+       words.
+     - minor
+     - The specification gives the exact rule ``11 * ceil((L + 37) / 32)``.
+       With ``L = 88`` the 44-word queue has three cycles of margin.
+     - ``bench run +test=workload`` (throughput figure) and
+       ``bench run +test=backpressure``
+   * - C4
+     - Ring reply latency against a table load. A write transaction takes
+       about 15 ring cycles, so the 256 table entries take about 0.2 ms, eight
+       planes at ``H = 1``, during which the block is stopped and
+       ``pc_ready`` is low once one plane is buffered.
+     - minor
+     - None. The table is loaded between dwells, and the specification states
+       the time (an estimate for a ring of one node).
+     - ``bench run +test=stop_table``
+   * - C5
+     - A staged write held until the plane boundary also holds the whole ring,
+       because only one transaction may be outstanding. With ``det_ready`` low
+       the boundary does not come, and the ring waits for as long as the
+       detector stalls.
+     - minor
+     - None in the RTL. After a ``COMMIT`` the software waits for
+       ``COMMIT_PENDING`` to clear before it writes a staged register.
+     - ``bench run +test=commit`` and ``bench run +test=backpressure``
+   * - C6
+     - A core reset too short for the ring side to see leaves a raised request
+       unanswered for ever, because the core leaves reset ignoring a request
+       that is already high.
+     - serious
+     - The minimum lengths are derived in the specification: ``rst_n`` low for
+       4 ``ring_clk`` and 8 ``clk`` cycles, ``ring_rst_n`` for 4 ``ring_clk``
+       cycles.
+     - ``bench run +test=reset_length``
+   * - C7
+     - Each write to ``CONTROL`` sets ``RUN`` from its bit 0, so a commit
+       written as 0x2 also stops the block.
+     - minor
+     - None in the RTL. The interface specification tells the software to
+       write the commit together with the wanted run bit.
+     - ``bench run +test=commit``

@@ -1,0 +1,175 @@
+============================
+Neckar-CIU integration notes
+============================
+
+Neckar-CIU is a hard block, ``neckar_ciu``, with nine SRAM macros inside. It
+takes pulse-compressed planes on its west edge, sends bin magnitudes to the
+CFAR detector on its east edge and is configured over the register ring on its
+north edge. These notes are for the chip team. The ports, protocols and
+registers are in the interface specification, and the
+design, floorplan and budgets in the specification.
+
+Status
+======
+
+The layout is not yet signed off, and the hand-off views below are not yet
+delivered. RTL freeze has not happened, so the outline is not fixed either.
+This section will be updated as the block reaches each step.
+
+Clocks
+======
+
+.. table:: Clocks
+
+   ==============  ===================  ========================================================
+   port            period               source and requirements
+   ==============  ===================  ========================================================
+   ``clk``         11.111 ns (90 MHz)   the chip's core clock, running while ``rst_n`` is low
+   ``ring_clk``    50 ns (20 MHz)       the register ring's clock, asynchronous to ``clk``,
+                                        running while ``ring_rst_n`` or ``rst_n`` is low
+   both            40 ns (25 MHz)       from the tester in scan shift
+   ==============  ===================  ========================================================
+
+The bank read data are captured half a period after the macros' falling clock
+edge, so the duty-cycle error of ``clk`` at the block's pin comes straight off
+a margin of about 4.2 ns (an estimate from typical-only SRAM models, see the
+specification, section Budgets). The block's port budgets count from the mean
+clock arrival at the block's registers, so the chip's timing of the ports must
+add the block's clock insertion delay.
+
+The only paths between ``clk`` and ``ring_clk`` are inside the block, through
+its two-flop synchronizers, and the chip needs no constraint for them.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asynchronous at the pins. Each is synchronized inside the block
+on assertion and release, so it needs its clock running.
+
+.. table:: Minimum reset lengths
+
+   ===============  ================================================
+   reset            minimum length
+   ===============  ================================================
+   ``rst_n``        4 ``ring_clk`` cycles and 8 ``clk`` cycles (200 ns)
+   ``ring_rst_n``   4 ``ring_clk`` cycles (200 ns)
+   ===============  ================================================
+
+The specification derives these lengths (section Minimum reset lengths). The
+resets may be asserted and released in any order, alone or together. At
+power-up both should be held for at least 200 ns with both clocks running.
+Until a reset has passed its synchronizer, two or three edges after the pin
+falls, the outputs of its domain have no meaning.
+
+Each reset alone leaves the other domain working. A core reset clears the
+configuration and loses the planes and words in flight, and ``det_valid`` can
+fall without a transfer. The ring keeps answering requests, with
+``CORE_IN_RESET``. A ring reset keeps the configuration, and processing goes
+on. After a core reset the input stage discards samples up to and including the
+first ``pc_last``, so the first plane after the reset is lost even when the
+pulse compressor starts it cleanly.
+
+After power-up the software loads the table (``STOPPED`` is 1 after the core
+reset), writes the configuration and writes ``CONTROL`` = 0x3 to commit and
+run. The table is an SRAM and must be reloaded after power-up, but not after a
+reset.
+
+Register ring
+=============
+
+The block is node 3 of the register ring (parameter ``NODE_ID`` of
+``ciu_ring_node``, set in ``neckar_ciu``). It can sit anywhere on the ring. Its
+``ring_in_*`` pins take the previous node's output and its ``ring_out_*`` pins
+feed the next node, and a packet that passes through costs one ``ring_clk``
+cycle. The ring master must keep to one outstanding transaction on the whole
+ring. The ring pins are on the north edge, over the gap between the first and
+second bank columns from the west.
+
+Pins
+====
+
+The pulse-compressor pins are on the west edge, the detector pins on the east
+edge, the ring pins on the north edge, and the clocks, resets and test pins on
+the south edge. The specification lists where each group sits along its edge
+(section Floorplan), and the interface specification gives the order of the
+detector pins (section Detector pin order), which the floorplan report also
+lists as placed. The inputs are timed with a ``sky130_fd_sc_hd__buf_2`` driver
+and the outputs with a 20 fF load, so the chip should keep its drivers and
+loads at the pins within these.
+
+Power
+=====
+
+The block has one supply pair, ``VPWR`` and ``VGND``, which also supplies the
+macros. Its grid runs met4 vertically and met5 horizontally, and the met5
+stripes end in supply pins on the west and east edges. The chip's core ring
+must connect to the met5 pins on both edges. The block uses met1 to met4 for
+signals and met4 and met5 for power over its whole area, so the chip cannot
+route over it.
+
+The static IR drop is shared out between the levels, because the drops add. The
+block holds its drop within 3% of the supply on each rail, measured from its
+met5 pins with the macros at 5 mW per bank and 2 mW for the table (estimates
+from typical-only models). The chip's grid must therefore hold its drop from
+the pads to the block's pins within the chip's total limit less those 3%.
+
+Scan
+====
+
+.. table:: Scan
+
+   =======================  ==================================================
+   item                     value
+   =======================  ==================================================
+   chains                   8, ``scan_in[c]`` to ``scan_out[c]``
+   clock of chains 0 to 6   ``clk``
+   clock of chain 7         ``ring_clk``
+   shift clock              25 MHz on both clocks
+   shift mode               ``scan_en`` = 1 and ``test_mode`` = 1, resets held
+                            at 1
+   functional mode          ``scan_en`` = 0 and ``test_mode`` = 0
+   =======================  ==================================================
+
+All flops are scan flops, and the chains are stitched by location after
+placement, so their lengths come from the layout. In the current layout, which
+is not yet frozen, chains 0 to 6 hold 1,746 or 1,747 flops and chain 7 holds
+163, so a full shift takes 1,747 cycles, about 70 us at 25 MHz. ``test_mode``
+bypasses the reset synchronizers, so the tester drives the resets directly.
+While ``scan_en`` is high the memory wrappers hold all chip selects inactive,
+and shifting never writes a bank or the table. The macros themselves are not in
+any chain.
+
+Hand-off views
+==============
+
+Both revisions are handed over, the A stepping and the B stepping (see the
+specification, section Revisions). The build writes the A views under
+``build/flow/`` and the B views under ``build/eco/``, with ``_b`` added to the
+file names.
+
+.. table:: Views
+
+   ===========  =========================================  =================================================
+   view         content                                    written by
+   ===========  =========================================  =================================================
+   GDS          the routed block with the cells and SRAM   ``make gds`` (``neckar_ciu.gds``) and
+                macros merged in                           ``make eco-gds`` (``neckar_ciu_b.gds``)
+   netlist      the routed netlist with the scan chains    ``make finish`` and ``make eco``
+                stitched, also with supply pins            (``.v`` and ``_power.v``)
+   SPEF         the extracted parasitics at the slow and   ``make finish`` and ``make eco``
+                fast corners                               (``.spef`` and ``_fast.spef``)
+   SDC          the constraints of mode ``func`` as        ``make finish`` and ``make eco`` (``.sdc``)
+                applied to the routed block
+   LEF          the abstract with pins and obstructions    not yet built
+   Liberty      one per corner: ss 100 C 1.60 V,           not yet built
+                tt 25 C 1.80 V, ff -40 C 1.95 V
+   ===========  =========================================  =================================================
+
+The source constraints of the modes are ``constraints/neckar_ciu_func.sdc`` and
+``constraints/neckar_ciu_shift.sdc`` for the A stepping, and
+``constraints/neckar_ciu_b_func.sdc`` and
+``constraints/neckar_ciu_b_shift.sdc`` for the B stepping. The build does not
+yet write the SPEF of the typical corner, the SDC of mode ``shift`` for the
+routed block, the LEF or the Liberty views, and none of the views has been
+delivered.
