@@ -112,15 +112,21 @@ module neckar_ciu_tb;
   end
 
   // The ring clock starts at an odd phase so that its edges drift against the
-  // core clock edges over a run instead of keeping one fixed relation.
+  // core clock edges over a run instead of keeping one fixed relation. A run
+  // can stretch one low phase by ring_slip to move the ring edges against the
+  // core clock, which an asynchronous clock allows.
+  real ring_slip;
+
   initial begin
+    ring_slip = 0.0;
     ring_clk = 1'b0;
     #(RING_PHASE);
     forever begin
       ring_clk = 1'b1;
       #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD / 2.0);
+      #(RING_PERIOD / 2.0 + ring_slip);
+      ring_slip = 0.0;
     end
   end
 
@@ -533,6 +539,11 @@ module neckar_ciu_tb;
   int  segment_length_b [$];
   bit  segment_plane_bit [$];
   bit  segment_check_data [$];
+  bit  segment_loose_b [$];
+
+  // The first word seen for each loosely checked position. Every later plane
+  // of the same samples and configuration must repeat it.
+  logic [63:0] loose_reference [int];
 
   int  segment_index;
   bit  segment_alive_a;
@@ -580,6 +591,7 @@ module neckar_ciu_tb;
     segment_length_b.push_back(0);
     segment_plane_bit.push_back(plane_bit);
     segment_check_data.push_back(check_data);
+    segment_loose_b.push_back(1'b0);
   endfunction
 
   // A plane whose configuration may be either A or B of a commit case.
@@ -590,6 +602,32 @@ module neckar_ciu_tb;
     segment_length_b.push_back(case_words_b[number]);
     segment_plane_bit.push_back(plane_bit);
     segment_check_data.push_back(1'b1);
+    segment_loose_b.push_back(1'b0);
+  endfunction
+
+  // A plane under configuration B, with or without the range step of
+  // hypothesis 0 that the decision sweep moves. The second candidate checks
+  // only the tags of hypothesis 0, since the cases hold no words for it.
+  function automatic void expect_plane_range_step(int number, int plane, bit plane_bit);
+    segment_base_a.push_back(case_expect_b_base[number] + plane * case_words_b[number]);
+    segment_length_a.push_back(case_words_b[number]);
+    segment_base_b.push_back(case_expect_b_base[number] + plane * case_words_b[number]);
+    segment_length_b.push_back(case_words_b[number]);
+    segment_plane_bit.push_back(plane_bit);
+    segment_check_data.push_back(1'b1);
+    segment_loose_b.push_back(1'b1);
+  endfunction
+
+  // A plane of one hypothesis under A or B, whose words are the first
+  // hypothesis of that configuration.
+  function automatic void expect_plane_one_hypothesis(int number, int plane, bit plane_bit);
+    segment_base_a.push_back(case_expect_a_base[number] + plane * case_words_a[number]);
+    segment_length_a.push_back(WORDS_PER_HYPOTHESIS);
+    segment_base_b.push_back(case_expect_b_base[number] + plane * case_words_b[number]);
+    segment_length_b.push_back(WORDS_PER_HYPOTHESIS);
+    segment_plane_bit.push_back(plane_bit);
+    segment_check_data.push_back(1'b1);
+    segment_loose_b.push_back(1'b0);
   endfunction
 
   function automatic void flush_expectations();
@@ -599,6 +637,7 @@ module neckar_ciu_tb;
     segment_length_b.delete();
     segment_plane_bit.delete();
     segment_check_data.delete();
+    segment_loose_b.delete();
     segment_index = 0;
     segment_failed = 1'b0;
   endfunction
@@ -617,6 +656,7 @@ module neckar_ciu_tb;
     int  length_b;
     bit  plane_bit;
     bit  check_data;
+    bit  loose_b;
     bit  match_a;
     bit  match_b;
     bit  done;
@@ -633,6 +673,7 @@ module neckar_ciu_tb;
     length_b = segment_length_b[0];
     plane_bit = segment_plane_bit[0];
     check_data = segment_check_data[0];
+    loose_b = segment_loose_b[0] && segment_index < WORDS_PER_HYPOTHESIS;
 
     if (segment_index == 0) begin
       segment_alive_a = 1'b1;
@@ -643,7 +684,14 @@ module neckar_ciu_tb;
     expected_a = expected_word(base_a, segment_index, plane_bit);
     expected_b = segment_alive_b && segment_index < length_b ? expected_word(base_b, segment_index, plane_bit) : 64'h0;
     match_a = segment_alive_a && segment_index < length_a && word_matches(word, expected_a, check_data);
-    match_b = segment_alive_b && segment_index < length_b && word_matches(word, expected_b, check_data);
+    match_b = segment_alive_b && segment_index < length_b && word_matches(word, expected_b, check_data && !loose_b);
+    if (match_b && loose_b && word !== expected_b) begin
+      if (!loose_reference.exists(base_b + segment_index)) begin
+        loose_reference[base_b + segment_index] = word;
+      end else if (word[62:0] !== loose_reference[base_b + segment_index][62:0]) begin
+        match_b = 1'b0;
+      end
+    end
     words_checked++;
     checks++;
 
@@ -678,6 +726,7 @@ module neckar_ciu_tb;
       segment_length_b.pop_front();
       segment_plane_bit.pop_front();
       segment_check_data.pop_front();
+      segment_loose_b.pop_front();
       segment_index = 0;
       output_segment++;
     end
@@ -1525,7 +1574,12 @@ module neckar_ciu_tb;
   // bench checks that the configuration changed exactly once per commit, at
   // the plane after the commit or, for a commit past the decision point, at
   // the one after that.
+  localparam int FEED_EITHER = 0;
+  localparam int FEED_RANGE_STEP = 1;
+  localparam int FEED_ONE_HYPOTHESIS = 2;
+
   bit commit_feeding;
+  int commit_feed_mode;
   int commit_planes_pushed;
 
   task automatic commit_feeder(int number);
@@ -1534,7 +1588,13 @@ module neckar_ciu_tb;
         int plane;
         plane = commit_planes_pushed % case_planes[number];
         push_plane(number, plane);
-        expect_plane_either(number, plane, next_plane_bit());
+        if (commit_feed_mode == FEED_RANGE_STEP) begin
+          expect_plane_range_step(number, plane, next_plane_bit());
+        end else if (commit_feed_mode == FEED_ONE_HYPOTHESIS) begin
+          expect_plane_one_hypothesis(number, plane, next_plane_bit());
+        end else begin
+          expect_plane_either(number, plane, next_plane_bit());
+        end
         commit_planes_pushed++;
       end
       @(posedge clk);
@@ -1545,6 +1605,275 @@ module neckar_ciu_tb;
   function automatic int current_choice();
     return segment_alive_a ? 1 : 2;
   endfunction
+
+  // Decision point sweep
+  // B runs while each plane commits B with A's range step 0, and a write of
+  // B's range step 0 is moved across the decision cycle of the next plane. A
+  // plane that used the write must have had its reply at once, and a plane
+  // that missed it must have seen the reply held to the plane boundary.
+  // SWEEP_LEAD_NS is the time from a request's first ring word to the core
+  // access, plus the time from the decision cycle to the first word of that
+  // hypothesis on det_data. It only centres the search.
+  localparam real SWEEP_LEAD_NS = 1360.0;
+  localparam real SWEEP_SPAN_NS = 500.0;
+  localparam real HELD_REPLY_NS = 5000.0;
+
+  real sweep_taken_latest;
+  real sweep_held_earliest;
+  int  sweep_taken;
+  int  sweep_held;
+
+  // Stretches one ring cycle so that a rising ring edge falls at a given time,
+  // and returns just before it.
+  task automatic align_ring_edge(real at);
+    real slip;
+    @(posedge ring_clk);
+    slip = at - $realtime - RING_PERIOD;
+    if (slip < 0.0) begin
+      fail($sformatf("ring edge at %0.1f ns asked for too late", at));
+      slip = 0.0;
+    end
+    ring_slip = slip - RING_PERIOD * $floor(slip / RING_PERIOD);
+    #(at - 1.0 - $realtime);
+  endtask
+
+  // One plane of the sweep. observed is the time of the first word of
+  // hypothesis 1 of the plane at the output, and comes back as that of the
+  // next plane.
+  task automatic decision_trial(int number, real offset, inout real observed, output int outcome);
+    logic [31:0] step_a;
+    logic [31:0] step_b;
+    int          target;
+    real         start;
+    real         reply;
+    string       verdict;
+
+    step_a = staged_value(number, 1'b0, RANGE_STEP);
+    step_b = staged_value(number, 1'b1, RANGE_STEP);
+    target = output_segment + 1;
+    register_write(RANGE_STEP, step_a);
+    set_control(1'b1, 1'b1);
+
+    align_ring_edge(observed + 2048.0 * period_ns - SWEEP_LEAD_NS + offset);
+    start = $realtime;
+    register_write(RANGE_STEP, step_b);
+    reply = $realtime - start;
+    if (reply > HELD_REPLY_NS) begin
+      register_expect(RANGE_STEP, step_b, 32'hffff, "held range step in the staged copy");
+    end
+
+    wait_output_position(target, 1, 0, 200.0);
+    observed = $realtime;
+    checks++;
+    outcome = 0;
+    if (segment_alive_a) begin
+      outcome = 1;
+      if (reply > HELD_REPLY_NS) begin
+        fail($sformatf("range step written at %0.1f ns reached plane %0d, but its reply was held for %0.0f ns",
+                       offset, target, reply));
+        outcome = 0;
+      end
+    end else if (segment_alive_b) begin
+      outcome = 2;
+      if (reply <= HELD_REPLY_NS) begin
+        fail($sformatf("range step written at %0.1f ns was acknowledged after %0.0f ns, before the plane boundary, but plane %0d did not use it",
+                       offset, reply, target));
+        outcome = 0;
+      end
+    end
+    verdict = "failed";
+    if (outcome == 1) begin
+      verdict = "used it";
+    end else if (outcome == 2) begin
+      verdict = "held it";
+    end
+    note($sformatf("range step written at %0.1f ns, reply after %0.0f ns, plane %0d %s", offset, reply, target, verdict));
+
+    if (outcome == 1) begin
+      sweep_taken++;
+      if (offset > sweep_taken_latest) begin
+        sweep_taken_latest = offset;
+      end
+    end
+    if (outcome == 2) begin
+      sweep_held++;
+      if (offset < sweep_held_earliest) begin
+        sweep_held_earliest = offset;
+      end
+    end
+  endtask
+
+  // Second commit at one hypothesis
+  // With H = 1 the decision cycle of a plane follows the boundary before it,
+  // so a write held over that boundary while a second commit is pending must
+  // be held again there. B's range step 0 is written into a staged copy of A
+  // during the second commit and must reach no plane, since nothing commits
+  // it. At full input rate only every other plane follows its boundary
+  // without a lost frame, and a commit pending in that frame is applied at
+  // once. The sink therefore stalls every plane for a while in mid-plane, so
+  // that the next plane is full at each boundary.
+  localparam int SINK_STALL_CYCLES = 150;
+
+  bit stall_planes;
+
+  task automatic stall_every_plane(int first);
+    int plane;
+    plane = first;
+    while (stall_planes) begin
+      wait_output_position(plane, 0, 16, 200.0);
+      sink_hold = 1'b1;
+      repeat (SINK_STALL_CYCLES) @(posedge clk);
+      sink_hold = 1'b0;
+      plane++;
+    end
+  endtask
+
+  task automatic second_commit_one_hypothesis(int number);
+    int  first;
+    int  plane;
+    int  expected;
+    real start;
+    real reply;
+
+    watchdog_us = $realtime / 1000.0 + 1500.0;
+
+    // B at H = 1 at once, then A at H = 1 staged
+    load_staged(number, 1'b1);
+    register_write(HYPOTHESES, 32'h0);
+    set_control(1'b1, 1'b1);
+    wait_status(COMMIT_PENDING, 1'b0, 300.0, "commit while idle");
+    register_expect(ACTIVE_HYPOTHESES, 32'h0, 32'h1f, "active hypotheses at H = 1");
+    load_staged(number, 1'b0);
+    register_write(HYPOTHESES, 32'h0);
+
+    first = output_segment;
+    plane = first + 2;
+    commit_feed_mode = FEED_ONE_HYPOTHESIS;
+    commit_feeding = 1'b1;
+    stall_planes = 1'b1;
+    fork
+      commit_feeder(number);
+      stall_every_plane(first);
+    join_none
+
+    // first commit, decided at the first point of the plane after
+    wait_output_position(plane - 1, 0, 4, 200.0);
+    set_control(1'b1, 1'b1);
+
+    // second commit, then a staged write held over the boundary
+    wait_output_position(plane, 0, 4, 200.0);
+    set_control(1'b1, 1'b1);
+    start = $realtime;
+    register_write(RANGE_STEP, staged_value(number, 1'b1, RANGE_STEP));
+    reply = $realtime - start;
+    note($sformatf("range step written in plane %0d with a second commit pending, reply after %0.0f ns",
+                   plane, reply));
+    checks++;
+    if (output_segment < plane + 1 || (output_segment == plane + 1 && segment_index < WORDS_PER_HYPOTHESIS / 2)) begin
+      fail($sformatf("range step written in plane %0d with a second commit pending was acknowledged before plane %0d had come out",
+                     plane, plane + 1));
+    end
+    register_expect(STATUS, 32'h0, 32'h1 << COMMIT_PENDING, "second commit applied");
+
+    // two more planes, then drain
+    wait (commit_planes_pushed >= plane + 4 - first);
+    commit_feeding = 1'b0;
+    stall_planes = 1'b0;
+    wait_outputs(200.0, "planes of one hypothesis");
+    commit_feed_mode = FEED_EITHER;
+
+    // B up to the second commit, A after it, never A with B's range step
+    for (int segment = first; segment < result_choice.size(); segment++) begin
+      expected = segment <= plane ? 2 : 1;
+      note($sformatf("plane %0d of one hypothesis came out under configuration %s", segment,
+                     choice_name(result_choice[segment])));
+      checks++;
+      if (result_choice[segment] != expected) begin
+        fail($sformatf("plane %0d of one hypothesis matches %s configuration, expected %s", segment,
+                       choice_name(result_choice[segment]), choice_name(expected)));
+      end
+    end
+  endtask
+
+  task automatic decision_sweep(int number);
+    real observed;
+    real low;
+    real high;
+    int  outcome;
+    int  first_result;
+    int  last_result;
+
+    checks++;
+    if (staged_value(number, 1'b0, RANGE_STEP) == staged_value(number, 1'b1, RANGE_STEP)) begin
+      fail("configurations A and B have the same range step 0");
+      return;
+    end
+    watchdog_us = $realtime / 1000.0 + 2500.0;
+    sweep_taken_latest = -1.0e9;
+    sweep_held_earliest = 1.0e9;
+    sweep_taken = 0;
+    sweep_held = 0;
+
+    // B at once, then planes back to back
+    configure(number, 1'b1, 1'b1);
+    first_result = result_choice.size();
+    commit_feed_mode = FEED_RANGE_STEP;
+    commit_feeding = 1'b1;
+    fork
+      commit_feeder(number);
+    join_none
+    wait_output_position(output_segment, 1, 0, 300.0);
+    observed = $realtime;
+
+    // bracket, then halve
+    low = -SWEEP_SPAN_NS;
+    high = SWEEP_SPAN_NS;
+    decision_trial(number, low, observed, outcome);
+    checks++;
+    if (outcome != 1) begin
+      fail($sformatf("range step written at %0.1f ns, expected it to be used", low));
+    end
+    decision_trial(number, high, observed, outcome);
+    checks++;
+    if (outcome != 2) begin
+      fail($sformatf("range step written at %0.1f ns, expected it to be held", high));
+    end
+    while (high - low > period_ns / 2.0) begin
+      real middle;
+      middle = (low + high) / 2.0;
+      decision_trial(number, middle, observed, outcome);
+      if (outcome == 1) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+
+    // half-cycle steps across the decision cycle
+    for (int step = 0; step < 10; step++) begin
+      decision_trial(number, low - 2.0 * period_ns + step * period_ns / 2.0, observed, outcome);
+    end
+    last_result = result_choice.size();
+    commit_feeding = 1'b0;
+    wait_outputs(400.0, "decision sweep planes");
+    commit_feed_mode = FEED_EITHER;
+
+    // the used and the held writes lie on either side of one point
+    note($sformatf("decision sweep: %0d writes used, %0d held, latest used at %0.1f ns, earliest held at %0.1f ns",
+                   sweep_taken, sweep_held, sweep_taken_latest, sweep_held_earliest));
+    checks++;
+    if (sweep_taken == 0 || sweep_held == 0 || sweep_taken_latest >= sweep_held_earliest) begin
+      fail("the used and the held range step writes do not fall on either side of the decision point");
+    end
+
+    // planes decided without a commit keep the configuration of the last trial
+    for (int plane = last_result + 1; plane < result_choice.size(); plane++) begin
+      checks++;
+      if (result_choice[plane] != result_choice[last_result]) begin
+        fail($sformatf("plane %0d changed its range step without a commit", plane));
+      end
+    end
+  endtask
 
   task automatic run_commit();
     int          commit;
@@ -1675,7 +2004,11 @@ module neckar_ciu_tb;
     segment_length_b.push_back(0);
     segment_plane_bit.push_back(next_plane_bit());
     segment_check_data.push_back(1'b1);
+    segment_loose_b.push_back(1'b0);
     wait_outputs(200.0, "plane after an idle commit");
+
+    decision_sweep(commit);
+    second_commit_one_hypothesis(commit);
   endtask
 
   // Stop, table load and restart
