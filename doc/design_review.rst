@@ -84,7 +84,8 @@ Findings of the plan review
      - The clock tree meets 1.0 ns from the start, the base repair keeps its
        margins, and the instances that a B repair would touch are counted on
        the A database before the A freeze.
-     - count at RTL freeze, not yet made
+     - count at RTL freeze: 25 of 48,201 instances (0.05%, cap 3%), in the
+       record of the freeze run in ``runs/``
    * - R8
      - Port 0's data pins lie on the outer edge of each bank, so a second
        lane's capture flops would sit in the write strips.
@@ -107,7 +108,8 @@ Findings of the plan review
      - The outline comes from the netlist after scan replacement, the width is
        checked at RTL freeze, and narrower gaps (down to 45 um) are the
        fallback.
-     - count at RTL freeze, not yet made
+     - count at RTL freeze: the core is 3,056.24 um wide against 2,972 um,
+       so the 60 um gaps stay
    * - R11
      - The FFT emits bins in bit-reversed order, which the tag cannot describe
        slot by slot.
@@ -187,10 +189,11 @@ Reading of the specification
        ``n + 2``.
      - serious
      - Staged writes are held from the decision cycle inclusive when a commit
-       is pending. The configuration RTL does not yet do this, and until it
-       does, the software rule of C5 avoids the case.
-     - ``bench run +test=commit``, which does not yet place a staged write on
-       the decision cycle or run a second commit at ``H = 1``
+       is pending. The configuration RTL was changed to do so, with an
+       assertion on the decision cycle.
+     - ``bench run +test=commit``, which sweeps a staged write across the
+       decision cycle and runs a second commit at ``H = 1``; both checks fail
+       on the RTL before the change
    * - C3
      - Queue depth against the real latency. The plan's rule
        ``11 * ceil((L + 32) / 32)`` leaves out four cycles between the start

@@ -630,9 +630,13 @@ estimated 0.5 mm^2 of standard cells the core is
 ``(0.5 + 2.467) / 0.45 = 6.59 mm^2``, which gives a die of about
 3,064 by 2,188 um and a core of about 3,043 by 2,168 um. The current netlist
 gives 0.525 mm^2 after scan replacement, and the floorplan then draws a die of
-3,076.5 by 2,197.8 um around a core of 3,056.2 by 2,176.0 um. The outline is
-fixed at RTL freeze from that day's netlist, and RTL freeze has not happened
-yet, so these figures will still move.
+3,076.5 by 2,197.8 um around a core of 3,056.2 by 2,176.0 um.
+
+RTL freeze is at commit ``6e01ed5``. That day's netlist has 525,197.5 um^2 of
+standard cells after scan replacement, before taps, buffering and the clock
+tree, and with the macros' 2,467,020.3 um^2 over 0.45 it fixes the die at
+3,076.48 by 2,197.76 um (1.3998:1 after rounding to sites and rows). The
+floorplan keeps this outline from now on.
 
 The width has a floor. Four banks and three 60 um gaps take
 ``4 * 683.1 + 3 * 60 = 2,912 um``, and with 30 um end strips the core must be
@@ -830,7 +834,7 @@ Because the clock tree cannot be rebuilt in B, it meets 1.0 ns transition in
 the A stepping already. Global placement spreads the cells to a target density
 of 55%, which leaves room for the cells that the B repair adds, most of them
 expected near the output queue and the read fabric. The base repair keeps its
-usual slew and hold margins. Before the A freeze we count the instances that a
-repair at the B limits would touch on the A database, so that the 3% cap is
-known to hold. That count has not been made yet, because RTL freeze has not
-happened.
+usual slew and hold margins. Before the A freeze we counted the instances that
+a repair at the B limits would touch on the routed A database of the frozen
+RTL: 25 of 48,201 (16 added, 9 resized), or 0.05% against the cap of 1,446.
+Only 111 pins lay over 1.0 ns, and hold at 60 ps still met everywhere.

@@ -56,9 +56,10 @@ set floorplan(utilization) 0.45
 set floorplan(aspect) 1.4
 set floorplan(margin_x) 10.12
 set floorplan(margin_y) 10.88
-# Frozen die size in um, written at RTL freeze; empty means computed from the netlist
-set floorplan(die_width) ""
-set floorplan(die_height) ""
+# Die size in um, frozen at RTL freeze from that day's netlist: 525,197.5 um2 of standard cells
+# after scan replacement and 2,467,020.3 um2 of macros over 0.45 give the core, at 1.4:1.
+set floorplan(die_width) 3076.480
+set floorplan(die_height) 2197.760
 
 set floorplan(end_strip_min) 30.0
 set floorplan(bank_gap) 60.0
