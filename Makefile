@@ -145,3 +145,6 @@ eco-estimate: scripts/eco_estimate.tcl
 	  scripts/eco_estimate.tcl > $(CHECKS_BUILD)/eco/estimate.log 2>&1; status=$$?; \
 	  if [ -f $(CHECKS_BUILD)/eco/estimate.txt ]; then cat $(CHECKS_BUILD)/eco/estimate.txt; else grep -E '^Error' $(CHECKS_BUILD)/eco/estimate.log; fi; \
 	  grep -E '^eco-estimate:' $(CHECKS_BUILD)/eco/estimate.log; exit $$status
+
+include eco/eco.mk
+include views.mk

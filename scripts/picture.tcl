@@ -10,7 +10,8 @@ read_def $::env(PICTURE_DEF)
 
 set block [ord::get_db_block]
 set width_um [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-set resolution [expr {$width_um / 1600.0}]
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 1600}]
+set resolution [expr {$width_um / double($pixels)}]
 
 # The rails and taps would cover the cells, so only the straps and the cells are drawn.
 gui::show "

@@ -1,0 +1,85 @@
+# Hand-off views of both revisions, included at the end of the top Makefile
+
+HANDOFF_BUILD := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_THREADS ?= 1
+HANDOFF_INPUTS := flow/views.tcl flow/settings.tcl \
+  $(wildcard constraints/$(DESIGN)_*.sdc) $(MACRO_LIBS) $(MACRO_LEFS)
+
+# A stepping: the finished layout
+HANDOFF_DB_A := $(FLOW_BUILD)/7_finish.odb
+HANDOFF_GDS_A := $(FLOW_BUILD)/$(DESIGN).gds
+HANDOFF_SDC_A := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+HANDOFF_BUILT_BY_A := make layout
+
+# B stepping: the ECO on it
+HANDOFF_DB_B := $(BUILD)/eco/$(DESIGN)_b.odb
+HANDOFF_GDS_B := $(BUILD)/eco/$(DESIGN)_b.gds
+HANDOFF_SDC_B := constraints/$(DESIGN)_b_func.sdc constraints/$(DESIGN)_b_shift.sdc
+HANDOFF_BUILT_BY_B := make eco eco-gds
+
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_BUILD)/$(1)/$(DESIGN), .gds .lef .v _power.v _func.sdc _shift.sdc \
+  _detector_pins.txt $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+.PHONY: handoff handoff-a handoff-b
+handoff: handoff-a handoff-b
+
+# $(1): revision
+define handoff_check
+@python3 scripts/check_views.py --views $(HANDOFF_BUILD)/$(1) --design $(DESIGN) > $(HANDOFF_BUILD)/$(1)/check.txt; \
+  status=$$?; cat $(HANDOFF_BUILD)/$(1)/check.txt; exit $$status
+endef
+
+handoff-a: $(call HANDOFF_VIEWS,A) scripts/check_views.py
+	$(call handoff_check,A)
+
+handoff-b: $(call HANDOFF_VIEWS,B) scripts/check_views.py
+	$(call handoff_check,B)
+
+# The views take each database as it stands and never start a layout or ECO run. The key holds
+# the digest of the database and the GDS, so the views are written again only when these change.
+.PRECIOUS: $(HANDOFF_BUILD)/%/sources.key
+$(HANDOFF_BUILD)/%/sources.key: FORCE
+	@for file in $(HANDOFF_DB_$*) $(HANDOFF_GDS_$*); do \
+	  if [ ! -f $$file ]; then echo "handoff $*: $$file is missing, '$(HANDOFF_BUILT_BY_$*)' builds it"; exit 1; fi; \
+	done
+	@if [ $(HANDOFF_GDS_$*) -ot $(HANDOFF_DB_$*) ]; then \
+	  echo "handoff $*: $(HANDOFF_GDS_$*) is older than $(HANDOFF_DB_$*), '$(HANDOFF_BUILT_BY_$*)' brings it up to date"; exit 1; fi
+	@mkdir -p $(@D)
+	@sha256sum $(HANDOFF_DB_$*) $(HANDOFF_GDS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# $(1): revision, $(2): step of flow/views.tcl, $(3): corner
+define handoff_session
+@mkdir -p $(HANDOFF_BUILD)/$(1)/logs
+FLOW_BUILD=$(abspath $(FLOW_BUILD)) VIEWS_DB=$(abspath $(HANDOFF_DB_$(1))) VIEWS_OUT=$(abspath $(HANDOFF_BUILD)/$(1)) \
+  VIEWS_STEP=$(2) VIEWS_CORNER=$(3) VIEWS_THREADS=$(HANDOFF_THREADS) \
+  VIEWS_FUNC_SDC=$(abspath $(word 1,$(HANDOFF_SDC_$(1)))) VIEWS_SHIFT_SDC=$(abspath $(word 2,$(HANDOFF_SDC_$(1)))) \
+  $(LAYOUT_TOOL) -exit flow/views.tcl > $(HANDOFF_BUILD)/$(1)/logs/$(2)_$(3).log 2>&1 \
+  || { tail -30 $(HANDOFF_BUILD)/$(1)/logs/$(2)_$(3).log; exit 1; }
+@if grep -E '$(LAYOUT_LOG_FAILURES)' $(HANDOFF_BUILD)/$(1)/logs/$(2)_$(3).log; then \
+  echo "handoff $(1) $(2) $(3): a constraint matches nothing"; exit 1; fi
+endef
+
+$(HANDOFF_BUILD)/%/$(DESIGN).gds: $(HANDOFF_BUILD)/%/sources.key
+	cp $(HANDOFF_GDS_$*) $@
+
+# timing views, one session for each corner
+$(HANDOFF_BUILD)/%/$(DESIGN)_ss_100C_1v60.lib $(HANDOFF_BUILD)/%/$(DESIGN)_ss_100C_1v60.spef: \
+    $(HANDOFF_BUILD)/%/sources.key $(HANDOFF_INPUTS)
+	$(call handoff_session,$*,corner,ss_100C_1v60)
+
+$(HANDOFF_BUILD)/%/$(DESIGN)_tt_025C_1v80.lib $(HANDOFF_BUILD)/%/$(DESIGN)_tt_025C_1v80.spef: \
+    $(HANDOFF_BUILD)/%/sources.key $(HANDOFF_INPUTS)
+	$(call handoff_session,$*,corner,tt_025C_1v80)
+
+$(HANDOFF_BUILD)/%/$(DESIGN)_ff_n40C_1v95.lib $(HANDOFF_BUILD)/%/$(DESIGN)_ff_n40C_1v95.spef: \
+    $(HANDOFF_BUILD)/%/sources.key $(HANDOFF_INPUTS)
+	$(call handoff_session,$*,corner,ff_n40C_1v95)
+
+# abstract, netlists, the constraints of each mode and the detector pin order
+$(HANDOFF_BUILD)/%/$(DESIGN).lef $(HANDOFF_BUILD)/%/$(DESIGN).v $(HANDOFF_BUILD)/%/$(DESIGN)_power.v \
+  $(HANDOFF_BUILD)/%/$(DESIGN)_func.sdc $(HANDOFF_BUILD)/%/$(DESIGN)_shift.sdc \
+  $(HANDOFF_BUILD)/%/$(DESIGN)_detector_pins.txt: \
+    $(HANDOFF_BUILD)/%/sources.key $(HANDOFF_BUILD)/%/$(DESIGN)_ss_100C_1v60.spef $(HANDOFF_INPUTS)
+	$(call handoff_session,$*,abstract,ss_100C_1v60)
