@@ -11,8 +11,8 @@ model-check:
 equiv-placed: $(FLOW_BUILD)/4_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD)/4_place.v EQUIV_DIR=$(SYNTH_DIR)/equiv_placed
 
-# Function checks run in CI. Coverage joins them from RTL freeze on.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Function checks run in CI; coverage joined them at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 export CI_FUNCTION_CHECKS
 
 ci:

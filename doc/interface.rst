@@ -339,9 +339,11 @@ the specification, section Configuration, commit and run.
                                                   acknowledge no later than the reset, and ``CORE_IN_RESET`` otherwise.
                                                   With ``CORE_IN_RESET`` a write may or may not have been made. A write
                                                   is never made twice, never in part and never to another address.
-   ring reset during a register access            No reply is sent. A request that had been raised to a core out of
-                                                  reset is made exactly once, and one still being parsed or waiting to
-                                                  launch is not made.
+   ring reset during a register access            No reply is sent. A request that had been raised for at least one
+                                                  ``ring_clk`` cycle to a core out of reset is made exactly once, and
+                                                  one still being parsed or waiting to launch is not made. A request
+                                                  launched on the very edge at which the reset asserts is made once
+                                                  or not at all.
    first request after a ring reset               Accepted if it starts after a cycle with ``ring_in_valid`` low. The
                                                   node launches it only after the previous handshake has closed.
    packet while the node is busy                  Lost whole, and the overrun bit is set in the next reply.
