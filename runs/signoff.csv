@@ -1,0 +1,17 @@
+name,figure,value
+neckar_ciu,bench_activity_end_ns,587022
+neckar_ciu,bench_activity_start_ns,259914
+neckar_ciu,bench_cycles_per_hypothesis,2048
+neckar_ciu,cell_area_um2,606828
+neckar_ciu,core_area_um2,6.65038e+06
+neckar_ciu,die_area_um2,6.76136e+06
+neckar_ciu,excepted_endpoints,9482
+neckar_ciu,exceptions,11
+neckar_ciu,hold_slack_ns,0.147152
+neckar_ciu,max_delays_ns,101.111
+neckar_ciu,period_ns,11.111
+neckar_ciu,power_mw,104.192
+neckar_ciu,setup_slack_ns,0.642526
+neckar_ciu,synth_cells,36468
+neckar_ciu,timed_endpoints,55503
+neckar_ciu,wire_length_um,2.85083e+06
