@@ -25,6 +25,8 @@ own-checks:
 	$(MAKE) scan-sim
 	$(MAKE) clock-report
 	$(MAKE) hold-buffers
+	$(MAKE) eco-clock-report
+	$(MAKE) eco-hold-buffers
 
 signoff-a: layout
 	signoff run signoff/neckar_ciu.toml

@@ -120,6 +120,16 @@ from = ["ring_rst_n"]
 to = ["u_ring.u_ring_reset_sync.stage1"]
 reason = "The ring reset is synchronized on assertion and release by two flops."
 
+# power for IR analysis
+# Each bank is analysed at 5 mW and the table at 2 mW. The Liberty views already charge
+# 0.63 to 0.65 mW per bank and 0.82 mW for the table on the workload (sign-off run of the A
+# layout, power/instances.tsv), so only the difference is added here.
+[power]
+workload = "test=workload"
+from_ns = "activity_start_ns"
+to_ns = "activity_end_ns"
+macro_mw = { "sky130_sram_2kbyte_1rw1r_32x512_8" = 4.36, "sky130_sram_1kbyte_1rw1r_32x256_8" = 1.18 }
+
 # ECO size
 # Cells added, resized or removed, as a share of the cells of the A layout
 [[goal]]
