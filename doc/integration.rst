@@ -12,9 +12,9 @@ design, floorplan and budgets in the specification.
 Status
 ======
 
-The layout is not yet signed off, and the hand-off views below are not yet
-delivered. RTL freeze has not happened, so the outline is not fixed either.
-This section will be updated as the block reaches each step.
+The RTL is frozen at commit ``6e01ed5`` and the outline at 3,076.48 by
+2,197.76 um. The A stepping is signed off (SIGNOFF PASS). The B stepping's
+state is given in the README, with the runs that made each figure.
 
 Clocks
 ======
@@ -144,32 +144,31 @@ Hand-off views
 ==============
 
 Both revisions are handed over, the A stepping and the B stepping (see the
-specification, section Revisions). The build writes the A views under
-``build/flow/`` and the B views under ``build/eco/``, with ``_b`` added to the
-file names.
+specification, section Revisions). ``make handoff`` writes the views of each
+revision into ``build/handoff/A/`` and ``build/handoff/B/`` and checks them.
+The cell is ``neckar_ciu`` in both.
 
-.. table:: Views
+.. table:: Views of each revision
 
-   ===========  =========================================  =================================================
-   view         content                                    written by
-   ===========  =========================================  =================================================
-   GDS          the routed block with the cells and SRAM   ``make gds`` (``neckar_ciu.gds``) and
-                macros merged in                           ``make eco-gds`` (``neckar_ciu_b.gds``)
-   netlist      the routed netlist with the scan chains    ``make finish`` and ``make eco``
-                stitched, also with supply pins            (``.v`` and ``_power.v``)
-   SPEF         the extracted parasitics at the slow and   ``make finish`` and ``make eco``
-                fast corners                               (``.spef`` and ``_fast.spef``)
-   SDC          the constraints of mode ``func`` as        ``make finish`` and ``make eco`` (``.sdc``)
-                applied to the routed block
-   LEF          the abstract with pins and obstructions    not yet built
-   Liberty      one per corner: ss 100 C 1.60 V,           not yet built
-                tt 25 C 1.80 V, ff -40 C 1.95 V
-   ===========  =========================================  =================================================
+   ==============  ===================================  =================================================
+   view            file                                 content
+   ==============  ===================================  =================================================
+   GDS             ``neckar_ciu.gds``                   the routed block with the cells and macros
+   abstract        ``neckar_ciu.lef``                   size, pins on their edges, obstructions, met5
+                                                        supply pins at the strap ends
+   timing models   ``neckar_ciu_<corner>.lib``          ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95, each
+                                                        written in a session with one corner
+   netlists        ``neckar_ciu.v``,                    the routed netlist with the scan chains, without
+                   ``neckar_ciu_power.v``               and with supply pins
+   parasitics      ``neckar_ciu_<corner>.spef``         one per corner (maximum, nominal, minimum RC)
+   constraints     ``neckar_ciu_func.sdc``,             each mode as applied to the routed block
+                   ``neckar_ciu_shift.sdc``
+   pin order       ``neckar_ciu_detector_pins.txt``     the detector pins, south to north on the east edge
+   ==============  ===================================  =================================================
 
-The source constraints of the modes are ``constraints/neckar_ciu_func.sdc`` and
-``constraints/neckar_ciu_shift.sdc`` for the A stepping, and
-``constraints/neckar_ciu_b_func.sdc`` and
-``constraints/neckar_ciu_b_shift.sdc`` for the B stepping. The build does not
-yet write the SPEF of the typical corner, the SDC of mode ``shift`` for the
-routed block, the LEF or the Liberty views, and none of the views has been
-delivered.
+The timing models describe mode ``func`` only, and they leave out the
+exceptions on ``rst_n`` and ``ring_rst_n``, which get ordinary setup and hold
+arcs. The chip must treat both resets as asynchronous inputs, as the block
+does. No chip-level test has used the LEF or Liberty views yet, and the SRAM
+parts of every timing view rest on the macros' typical-only models.
+
