@@ -15,7 +15,14 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 01_baseline            sign-off  -2.087   -21.26   +0.075    33       10    563,913
 02_extracted_wires     sign-off  +0.478   0        +0.146    84       0     600,302
 03_antenna_views       sign-off  +0.478   0        +0.146    84       0     600,428
+05_signoff_a           sign-off  +0.643   0        +0.147    39       0     606,828
+06_eco_b               sign-off  B_WNS    0        B_HOLD    ECO      0     B_AREA
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
-passed all twelve layout checks that it ran. Each run has its record in ``NN_name.rst``.
+passed all twelve layout checks that it ran. Run 04 froze the RTL and the outline and counted the
+B stepping's repair on the A database (no layout of its own). Run 05 is the whole sign-off of the
+A stepping on the frozen RTL, SIGNOFF PASS. Run 06 is the B stepping's ECO on that database and
+its whole sign-off run; its hold figure is at 60 ps of uncertainty, and it reroutes only the nets
+that the ECO touched, so no global overflow is counted. Each run has its record in
+``NN_name.rst``.

@@ -15,3 +15,20 @@ neckar_ciu,setup_slack_ns,0.642526
 neckar_ciu,synth_cells,36468
 neckar_ciu,timed_endpoints,55503
 neckar_ciu,wire_length_um,2.85083e+06
+neckar_ciu_b,bench_activity_end_ns,587022
+neckar_ciu_b,bench_activity_start_ns,259914
+neckar_ciu_b,bench_cycles_per_hypothesis,2048
+neckar_ciu_b,cell_area_um2,606961
+neckar_ciu_b,core_area_um2,6.65038e+06
+neckar_ciu_b,die_area_um2,6.76136e+06
+neckar_ciu_b,eco_cell_share,0.000747012
+neckar_ciu_b,excepted_endpoints,9482
+neckar_ciu_b,exceptions,11
+neckar_ciu_b,hold_slack_ns,0.118079
+neckar_ciu_b,max_delays_ns,101.111
+neckar_ciu_b,period_ns,11.111
+neckar_ciu_b,power_mw,104.196
+neckar_ciu_b,setup_slack_ns,0.642526
+neckar_ciu_b,synth_cells,36468
+neckar_ciu_b,timed_endpoints,55503
+neckar_ciu_b,wire_length_um,2.85127e+06
