@@ -12,26 +12,28 @@ four 512x32 banks and a 256x32 table. One lane processes one hypothesis of a pla
 
 ## Targets and results
 
-The A stepping is signed off: `signoff run signoff/neckar_ciu.toml` gave SIGNOFF PASS on the
-layout of commit `0c6cb9a` (RTL freeze `6e01ed5`), run 05 in `runs/`. The B stepping's column
-comes from run 06. Slacks through the SRAMs rest on their typical-only views, so those figures
+Both revisions are signed off. `signoff run signoff/neckar_ciu.toml` gave SIGNOFF PASS on the A
+layout of commit `0c6cb9a` (RTL freeze `6e01ed5`), run 05 in `runs/`, and
+`signoff run signoff/neckar_ciu_b.toml` gave SIGNOFF PASS on the B layout made from it by the ECO
+at commit `05733fc`, run 06. The own checks (floorplan and scan targets, four-state reset check,
+scan shift through every chain, clock report, hold-buffer share) pass on both. Slacks through the SRAMs rest on their typical-only views, so those figures
 and the power and IR figures are estimates.
 
 | target | specification | A stepping (run 05) | B stepping (run 06) |
 |---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | B_SETUP |
-| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | B_HOLD |
-| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | B_RING |
-| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | B_SHIFT |
+| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss |
+| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps |
+| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met |
+| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps |
 | pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met |
 | detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met |
 | ring ports, north | 25 ns in and out | met | met |
-| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | B_SLEW |
-| hold buffers | under 8% of cell area | 2.71% | B_HOLDBUF |
-| ECO size | at most 3% of instances | | B_ECO |
+| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns |
+| hold buffers | under 8% of cell area | 2.71% | 2.71% |
+| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |
 | outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) |
-| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | B_DRC |
-| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | B_IR |
+| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged |
+| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW |
 | throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL |
 | cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |
 
