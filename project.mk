@@ -22,7 +22,8 @@ ci:
 own-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
-	$(MAKE) scan-sim
+	$(MAKE) scan-sim SCAN_DB=$(FLOW_BUILD)/7_finish.odb SCAN_DIR=$(BUILD)/checks/scan_a
+	$(MAKE) scan-sim SCAN_DB=$(BUILD)/eco/$(DESIGN)_b.odb SCAN_DIR=$(BUILD)/checks/scan_b
 	$(MAKE) clock-report
 	$(MAKE) hold-buffers
 	$(MAKE) eco-clock-report
@@ -40,3 +41,4 @@ signoff:
 	$(MAKE) signoff-a
 	$(MAKE) signoff-b
 	$(MAKE) own-checks
+	$(MAKE) handoff
