@@ -84,8 +84,8 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   from a random start state show assertion errors in the first cycles. Sign-off's bench starts from
   zeros.
 - At one hypothesis per plane the input, not the lane, sets the pace: planes alternate 2,048 and
-  2,080 cycles. The throughput figure is measured at four hypotheses (specification, section
-  Throughput).
+  2,080 cycles. The throughput figure is measured at four hypotheses (specification, sections
+  Throughput and the output queue, and Refilling in time).
 - A ring request launched on the very edge at which the ring reset asserts is made once or not at
   all, and no RTL simulation can place it there.
 - The locked limits plan 72,000 cells, twice the estimate in the requirements; the project row in
