@@ -17,6 +17,7 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 03_antenna_views       sign-off  +0.478   0        +0.146    84       0     600,428
 05_signoff_a           sign-off  +0.643   0        +0.147    39       0     606,828
 06_eco_b               sign-off  +0.643   0        +0.118    none     0     606,961
+07_clean_checkout_a    sign-off  +0.643   0        +0.147    39       0     606,828
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03

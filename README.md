@@ -16,7 +16,10 @@ Both revisions are signed off. `signoff run signoff/neckar_ciu.toml` gave SIGNOF
 layout of commit `0c6cb9a` (RTL freeze `6e01ed5`), run 05 in `runs/`, and
 `signoff run signoff/neckar_ciu_b.toml` gave SIGNOFF PASS on the B layout made from it by the ECO
 at commit `05733fc`, run 06. The own checks (floorplan and scan targets, four-state reset check,
-scan shift through every chain, clock report, hold-buffer share) pass on both. Slacks through the SRAMs rest on their typical-only views, so those figures
+scan shift through every chain, clock report, hold-buffer share) pass on both. `make signoff-a`
+from a clean checkout of commit `f5081ce` rebuilt the A layout and passed again, with every
+recorded figure within 2% (run 07). `make signoff` has not been run as one command: its steps ran
+one by one on the commits named here. Slacks through the SRAMs rest on their typical-only views, so those figures
 and the power and IR figures are estimates.
 
 | target | specification | A stepping (run 05) | B stepping (run 06) |
