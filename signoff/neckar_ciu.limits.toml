@@ -76,3 +76,9 @@ output_ns = [0.0, 25.0]
 [[goal]]
 figure = "bench_cycles_per_hypothesis"
 max = 2048
+
+# outline, fixed at RTL freeze: 3,076.48 by 2,197.76 um
+[[goal]]
+figure = "die_area_um2"
+min = 6761000
+max = 6761800

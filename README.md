@@ -91,8 +91,6 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   Throughput and the output queue, and Refilling in time).
 - A ring request launched on the very edge at which the ring reset asserts is made once or not at
   all, and no RTL simulation can place it there.
-- The locked limits plan 72,000 cells, twice the estimate in the requirements; the project row in
-  `signoff/pending` keeps that on record.
 
 ## Tools
 
