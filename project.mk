@@ -29,16 +29,20 @@ own-checks:
 	$(MAKE) eco-clock-report
 	$(MAKE) eco-hold-buffers
 
+# The release bars (--release: nothing may be open) apply to make signoff; signoff-a and signoff-b
+# alone take the working bars unless SIGNOFF_FLAGS says otherwise.
+SIGNOFF_FLAGS ?=
+
 signoff-a: layout
-	signoff run signoff/neckar_ciu.toml
+	signoff run signoff/neckar_ciu.toml $(SIGNOFF_FLAGS)
 
 signoff-b: eco
-	signoff run signoff/neckar_ciu_b.toml
+	signoff run signoff/neckar_ciu_b.toml $(SIGNOFF_FLAGS)
 
 # Both revisions from a clean checkout, then the own checks. The second run starts only after
 # the first has ended, since one run takes most of the machine's memory.
 signoff:
-	$(MAKE) signoff-a
-	$(MAKE) signoff-b
+	$(MAKE) signoff-a SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-b SIGNOFF_FLAGS=--release
 	$(MAKE) own-checks
 	$(MAKE) handoff
