@@ -120,13 +120,19 @@ CHECK_DB ?= $(FLOW_BUILD)/7_finish.odb
 CHECK_SPEF ?= $(FLOW_BUILD)/$(DESIGN).spef
 
 .PHONY: clock-report hold-buffers
+# one session for each corner; report.txt holds the three reports in turn
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 clock-report: scripts/clock_report.tcl
 	@mkdir -p $(CHECKS_BUILD)/clock
-	@rm -f $(CHECKS_BUILD)/clock/report.txt
-	@CLOCK_DB=$(CHECK_DB) CLOCK_SPEF=$(CHECK_SPEF) CLOCK_REPORT=$(CHECKS_BUILD)/clock/report.txt $(LAYOUT_TOOL) -exit \
-	  scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/report.log 2>&1; status=$$?; \
-	  if [ -f $(CHECKS_BUILD)/clock/report.txt ]; then cat $(CHECKS_BUILD)/clock/report.txt; else grep -E '^Error' $(CHECKS_BUILD)/clock/report.log; fi; \
-	  if [ $$status -ne 0 ] || ! grep -q '^clock-report: PASS' $(CHECKS_BUILD)/clock/report.txt; then echo "clock-report: FAIL (exit $$status)"; exit 1; fi
+	@rm -f $(CHECKS_BUILD)/clock/report*.txt
+	@failed=0; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DB=$(CHECK_DB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_BUILD)/clock/report_$$corner.txt $(LAYOUT_TOOL) -exit \
+	    scripts/clock_report.tcl > $(CHECKS_BUILD)/clock/report_$$corner.log 2>&1; status=$$?; \
+	  if [ -f $(CHECKS_BUILD)/clock/report_$$corner.txt ]; then cat $(CHECKS_BUILD)/clock/report_$$corner.txt >> $(CHECKS_BUILD)/clock/report.txt; \
+	  else grep -E '^Error' $(CHECKS_BUILD)/clock/report_$$corner.log; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q '^clock-report: PASS' $(CHECKS_BUILD)/clock/report_$$corner.txt 2>/dev/null; then \
+	    echo "clock-report: FAIL at $$corner (exit $$status)"; failed=1; fi; \
+	done; cat $(CHECKS_BUILD)/clock/report.txt; exit $$failed
 
 hold-buffers: scripts/hold_buffers.tcl
 	@mkdir -p $(CHECKS_BUILD)/hold

@@ -4,11 +4,15 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set database $::env(CLOCK_DB)
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 set out_file $::env(CLOCK_REPORT)
+set corner $::env(CLOCK_CORNER)
 if {[info exists ::env(CLOCK_SDC)]} { set sdc_file $::env(CLOCK_SDC) }
+set corner_rules [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+if {![dict exists $corner_rules $corner]} {
+  error "CLOCK_CORNER is one of [dict keys $corner_rules], not $corner"
+}
 
-foreach input [list $database $sdc_file {*}$spef] {
+foreach input [list $database $sdc_file] {
   if {![file exists $input]} { error "$input is missing" }
 }
 
@@ -20,22 +24,30 @@ set macro_capture_limit 0.5
 set port_share 0.03
 set port_least 0.5
 
-read_libraries
+# One corner a session, with that corner's cells and wire rules: with several corners loaded, a
+# latency can mix the slow corner's delays into the fast one.
+define_corners $corner
+read_liberty -corner $corner $pdk_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach lib $macro_libs {
+  read_liberty -corner $corner $lib
+}
 read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-if {$spef ne ""} {
-  read_spef $spef
-  set wires "extracted ([file tail $spef])"
-} else {
-  set_wire_values
-  estimate_parasitics -placement
-  set wires "estimated from placement"
-}
+define_process_corner -ext_model_index 0 X
+set rules $wire(rules_dir)/rules.openrcx.sky130A.[dict get $corner_rules $corner].calibre
+extract_parasitics -ext_model_file $rules
+# The timer reads the extraction back from a SPEF file: without that step this session's
+# arrivals came out a third lower than with the flow's and sign-off's parasitics.
+set spef_file [file join [file dirname $out_file] $corner.spef]
+write_spef $spef_file
+read_spef $spef_file
+file delete $spef_file
+set wires "extracted with [file tail $rules]"
 
 set block [ord::get_db_block]
-set corners {slow fast}
+set corners [list $corner]
 set clock_names {clk ring_clk}
 
 proc master_kind {inst} {
@@ -204,8 +216,8 @@ proc say {text} {
   puts $text
 }
 
-say "Clock tree of [file tail $database], wires $wires"
-say "Latencies are midway between early and late arrival, transitions the worst of both corners."
+say "Clock tree of [file tail $database] at $corner, wires $wires"
+say "Latencies are midway between early and late arrival at the sink's clock pin."
 if {[llength $off_tree]} {
   say "[llength $off_tree] register clock pins hang on neither tree, such as [lindex $off_tree 0]"
   incr failures
@@ -267,6 +279,24 @@ foreach clock $clock_names {
   }
   say "$clock: [dict get $tree_cells $clock] tree cells with [dict get $repeaters $clock] buffers, period [format %.3f $period] ns, port registers within\
     [format %.2f $port_bar] ns of the mean of all registers, clock pin transition at most [format %.2f $transition_limit] ns"
+}
+
+# insertion delay from the clock port to every sink, registers and macro clock pins together
+say ""
+say [format "%-9s %-13s %6s %8s %8s %8s  %s" clock corner sinks min mean max "insertion delay, ns"]
+foreach clock $clock_names {
+  set times {}
+  set lowest ""
+  set highest ""
+  dict for {pin sink_of} $sink_clock {
+    if {$sink_of ne $clock} { continue }
+    set time [dict get $latency $pin $corner]
+    lappend times $time
+    if {$lowest eq "" || $time < [dict get $latency $lowest $corner]} { set lowest $pin }
+    if {$highest eq "" || $time > [dict get $latency $highest $corner]} { set highest $pin }
+  }
+  say [format "%-9s %-13s %6d %8.3f %8.3f %8.3f  earliest %s, latest %s" $clock $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] $lowest $highest]
 }
 
 # macro against capture registers

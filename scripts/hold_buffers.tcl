@@ -35,6 +35,52 @@ if {$cell_area <= 0.0} {
   error "$database holds no standard cells"
 }
 
+# What each hold buffer delays: the input pins at the end of its chain of hold buffers. A chain
+# that ends only on scan data pins (SCD) or scan enables (SCE) of the flops and clock gates is a
+# shift link, one that ends only on other pins is functional, and one that reaches both is mixed.
+proc chain_ends {inst} {
+  set ends {}
+  set pending [list $inst]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {[dict exists $seen [$current getName]]} { continue }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} { continue }
+        set load_inst [$load getInst]
+        if {[string match $::prefix* [$load_inst getName]]} {
+          lappend pending $load_inst
+        } else {
+          lappend ends [[$load getMTerm] getName]
+        }
+      }
+      foreach bterm [[$iterm getNet] getBTerms] { lappend ends port }
+    }
+  }
+  return $ends
+}
+set kinds [dict create scan 0 functional 0 mixed 0 none 0]
+set kind_area [dict create scan 0.0 functional 0.0 mixed 0.0 none 0.0]
+foreach inst [$block getInsts] {
+  if {![string match $prefix* [$inst getName]]} { continue }
+  set ends [chain_ends $inst]
+  set shift 0
+  set other 0
+  foreach pin $ends {
+    if {$pin in {SCD SCE}} { incr shift } else { incr other }
+  }
+  set kind [expr {!$shift && !$other ? "none" : ($shift && $other ? "mixed" : ($shift ? "scan" : "functional"))}]
+  dict incr kinds $kind
+  set master [$inst getMaster]
+  dict set kind_area $kind [expr {[dict get $kind_area $kind] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+if {[dict get $kinds none]} {
+  error "[dict get $kinds none] hold buffers drive no input pin"
+}
+
 set share [expr {100.0 * $hold_area / $cell_area}]
 set report [open $out_file w]
 foreach line [list \
@@ -42,6 +88,11 @@ foreach line [list \
     [format "standard-cell area  %12.1f um2" $cell_area] \
     [format "hold buffers        %12.1f um2 in %d cells" $hold_area $hold_count] \
     [format "share               %12.2f %% (limit %.1f %%)" $share $limit_percent]] {
+  puts $report $line
+  puts $line
+}
+foreach kind {scan functional mixed} label {"ending on scan data or enable pins" "ending on functional pins" "ending on both"} {
+  set line [format "  %-10s %6d cells %10.1f um2, %s" $kind [dict get $kinds $kind] [dict get $kind_area $kind] $label]
   puts $report $line
   puts $line
 }
