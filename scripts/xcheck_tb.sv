@@ -9,6 +9,7 @@ module xcheck_tb;
   localparam int  RING_RESET_CYCLES = 4;
   localparam int  CORE_RESET_CYCLES = 8;
   localparam int  CHECK_CYCLES = 1000;
+  localparam int  READY_LOW_CYCLES = 100;
   localparam int  REPORT_LIMIT = 10;
 
   logic        clk = 1'b0;
@@ -24,7 +25,7 @@ module xcheck_tb;
   logic [31:0] pc_data = 32'd0;
   logic        pc_last = 1'b0;
   logic        det_valid;
-  logic        det_ready = 1'b1;
+  logic        det_ready = 1'b0;
   logic [63:0] det_data;
   logic        ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = 16'd0;
@@ -82,8 +83,30 @@ module xcheck_tb;
   int core_edges = 0;
   string reply = "";
 
+  int ring_edges = 0;
+
   always @(posedge clk) begin
     if (!rst_n) core_edges++;
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) ring_edges++;
+  end
+
+  // Checking starts inside the resets, once three edges have passed the synchronizers, because
+  // no port may offer or accept a transfer while the logic behind it is in reset.
+  localparam int SETTLE_EDGES = 3;
+
+  initial begin
+    wait (core_edges == SETTLE_EDGES);
+    @(negedge clk);
+    core_checking = 1'b1;
+  end
+
+  initial begin
+    wait (ring_edges == SETTLE_EDGES);
+    @(negedge ring_clk);
+    ring_checking = 1'b1;
   end
 
   task automatic unknown(input string name, input string value);
@@ -99,6 +122,8 @@ module xcheck_tb;
       if ($isunknown(pc_ready)) unknown("pc_ready", $sformatf("%b", pc_ready));
       if ($isunknown(det_valid)) unknown("det_valid", $sformatf("%b", det_valid));
       if (det_valid === 1'b1 && $isunknown(det_data)) unknown("det_data", $sformatf("%h", det_data));
+      if (!rst_n && pc_ready !== 1'b0) unknown("pc_ready in reset", $sformatf("%b", pc_ready));
+      if (!rst_n && det_valid !== 1'b0) unknown("det_valid in reset", $sformatf("%b", det_valid));
     end
   end
 
@@ -106,6 +131,7 @@ module xcheck_tb;
     if (ring_checking) begin
       ring_samples++;
       if ($isunknown(ring_out_valid)) unknown("ring_out_valid", $sformatf("%b", ring_out_valid));
+      if (!ring_rst_n && ring_out_valid !== 1'b0) unknown("ring_out_valid in reset", $sformatf("%b", ring_out_valid));
       if (ring_out_valid === 1'b1) begin
         reply_words++;
         reply = {reply, $sformatf(" %h", ring_out_data)};
@@ -133,10 +159,15 @@ module xcheck_tb;
     rst_n = 1'b1;
     $display("xcheck: both resets released at %0.1f ns after %0d core cycles", $realtime, core_edges);
 
-    @(negedge clk);
-    core_checking = 1'b1;
-    @(negedge ring_clk);
-    ring_checking = 1'b1;
+    // The detector holds det_ready low through the reset and for a while after it, so that an
+    // output register that only a transfer would load stays unknown and is seen.
+    fork
+      begin
+        repeat (READY_LOW_CYCLES) @(posedge clk);
+        #1.0;
+        det_ready = 1'b1;
+      end
+    join_none
 
     // STATUS read of node 3, a one-word request
     repeat (10) @(posedge ring_clk);
