@@ -70,6 +70,7 @@ proc timer_name {name} {
 # Walks from each clock port through repeaters and clock gates. Every other pin that it
 # reaches is a sink: a register clock pin or a macro clock pin.
 set sink_clock [dict create]
+set sink_depth [dict create]
 set tree_cells [dict create]
 set repeaters [dict create]
 foreach clock $clock_names {
@@ -77,10 +78,10 @@ foreach clock $clock_names {
   if {$port eq "NULL" || [$port getNet] eq "NULL"} { error "clock port $clock is missing" }
   dict set tree_cells $clock 0
   dict set repeaters $clock 0
-  set nets [list [$port getNet]]
+  set nets [list [list [$port getNet] 0]]
   set seen [dict create]
   while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net depth
     set nets [lrange $nets 1 end]
     if {[dict exists $seen [$net getName]]} { continue }
     dict set seen [$net getName] 1
@@ -93,10 +94,11 @@ foreach clock $clock_names {
         dict incr tree_cells $clock
         if {$kind eq "repeater"} { dict incr repeaters $clock }
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [list [$output getNet] [expr {$depth + 1}]] }
         }
       } elseif {$kind eq "macro" || ($kind eq "sink" && $pin_name in {CLK CLK_N GATE GATE_N})} {
         dict set sink_clock "[timer_name [$inst getName]]/$pin_name" $clock
+        dict set sink_depth "[timer_name [$inst getName]]/$pin_name" $depth
       }
     }
   }
@@ -283,20 +285,23 @@ foreach clock $clock_names {
 
 # insertion delay from the clock port to every sink, registers and macro clock pins together
 say ""
-say [format "%-9s %-13s %6s %8s %8s %8s  %s" clock corner sinks min mean max "insertion delay, ns"]
+say [format "%-9s %-13s %6s %8s %8s %8s %s  %s" clock corner sinks min mean max " levels" "insertion delay, ns"]
 foreach clock $clock_names {
   set times {}
+  set levels {}
   set lowest ""
   set highest ""
   dict for {pin sink_of} $sink_clock {
     if {$sink_of ne $clock} { continue }
     set time [dict get $latency $pin $corner]
     lappend times $time
+    lappend levels [dict get $sink_depth $pin]
     if {$lowest eq "" || $time < [dict get $latency $lowest $corner]} { set lowest $pin }
     if {$highest eq "" || $time > [dict get $latency $highest $corner]} { set highest $pin }
   }
-  say [format "%-9s %-13s %6d %8.3f %8.3f %8.3f  earliest %s, latest %s" $clock $corner [llength $times] \
-    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] $lowest $highest]
+  say [format "%-9s %-13s %6d %8.3f %8.3f %8.3f %3d to %2d  earliest %s, latest %s" $clock $corner [llength $times] \
+    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] \
+    [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] $lowest $highest]
 }
 
 # macro against capture registers
