@@ -83,3 +83,25 @@ $(HANDOFF_BUILD)/%/$(DESIGN).lef $(HANDOFF_BUILD)/%/$(DESIGN).v $(HANDOFF_BUILD)
   $(HANDOFF_BUILD)/%/$(DESIGN)_detector_pins.txt: \
     $(HANDOFF_BUILD)/%/sources.key $(HANDOFF_BUILD)/%/$(DESIGN)_ss_100C_1v60.spef $(HANDOFF_INPUTS)
 	$(call handoff_session,$*,abstract,ss_100C_1v60)
+
+# Worst paths of each revision, mode and corner, on the hand-off parasitics
+PATHS_BUILD := $(BUILD)/checks/paths
+PATHS_MODES := func shift
+
+.PHONY: paths paths-a paths-b
+paths: paths-a paths-b
+
+# $(1): revision, $(2): database, $(3): SDC prefix
+define paths_rule
+paths-$(1): $(call HANDOFF_VIEWS,$(2)) scripts/path_report.tcl
+	@mkdir -p $(PATHS_BUILD)/$(2)
+	@for mode in $(PATHS_MODES); do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  PATHS_DB=$(HANDOFF_DB_$(2)) PATHS_CORNER=$$$$corner PATHS_SPEF=$(HANDOFF_BUILD)/$(2)/$(DESIGN)_$$$$corner.spef \
+	  PATHS_SDC=constraints/$(3)_$$$$mode.sdc PATHS_REPORT=$(PATHS_BUILD)/$(2)/$$$${mode}_$$$$corner.txt \
+	  $(LAYOUT_TOOL) -exit scripts/path_report.tcl > $(PATHS_BUILD)/$(2)/$$$${mode}_$$$$corner.log 2>&1 \
+	  || { tail -5 $(PATHS_BUILD)/$(2)/$$$${mode}_$$$$corner.log; exit 1; }; \
+	  grep -E '^(==|Startpoint|Endpoint|.*slack \()' $(PATHS_BUILD)/$(2)/$$$${mode}_$$$$corner.txt; \
+	done; done
+endef
+$(eval $(call paths_rule,a,A,$(DESIGN)))
+$(eval $(call paths_rule,b,B,$(DESIGN)_b))
