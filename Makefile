@@ -106,6 +106,14 @@ OPENROAD ?= openroad
 export OPENROAD
 
 picture: $(FLOW_BUILD)/4_place.png
+# floorplan picture of the routed block: macros, cells by unit and pin groups
+PYTHON_EXE ?= python3
+$(FLOW_BUILD)/$(DESIGN).png: $(FLOW_BUILD)/$(DESIGN).def scripts/floorplan_picture.py $(MACRO_LEFS)
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --png $@ \
+	  $(addprefix --lef ,$(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(MACRO_LEFS)) \
+	  > $(FLOW_BUILD)/logs/$(DESIGN)_picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/$(DESIGN)_picture.log; exit 1; }
+
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def scripts/picture.tcl
 	@mkdir -p $(FLOW_BUILD)/logs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) $(OPENROAD) -no_splash -exit scripts/picture.tcl \
