@@ -1,6 +1,6 @@
 # Project checks, continuous integration and sign-off
 
-.PHONY: model-check equiv-placed ci signoff signoff-a signoff-b own-checks handoff
+.PHONY: model-check equiv-placed equiv-routed ci signoff signoff-a signoff-b own-checks handoff
 
 # reference model and its generated cases
 model-check:
@@ -10,6 +10,10 @@ model-check:
 # the last netlist of the CI flow against the RTL
 equiv-placed: $(FLOW_BUILD)/4_place.odb
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD)/4_place.v EQUIV_DIR=$(SYNTH_DIR)/equiv_placed
+
+# the routed A netlist against the RTL
+equiv-routed: $(FLOW_BUILD)/$(DESIGN).v
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_BUILD)/$(DESIGN).v EQUIV_DIR=$(SYNTH_DIR)/equiv_routed
 
 # Function checks run in CI; coverage joined them at RTL freeze.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -28,6 +32,8 @@ own-checks:
 	$(MAKE) hold-buffers
 	$(MAKE) eco-clock-report
 	$(MAKE) eco-hold-buffers
+	$(MAKE) equiv-routed
+	$(MAKE) eco-equiv
 
 # The release bars (--release: nothing may be open) apply to make signoff; signoff-a and signoff-b
 # alone take the working bars unless SIGNOFF_FLAGS says otherwise.
@@ -46,3 +52,4 @@ signoff:
 	$(MAKE) signoff-b SIGNOFF_FLAGS=--release
 	$(MAKE) own-checks
 	$(MAKE) handoff
+	$(MAKE) paths
