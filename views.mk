@@ -16,7 +16,7 @@ HANDOFF_BUILT_BY_A := make layout
 HANDOFF_DB_B := $(BUILD)/eco/$(DESIGN)_b.odb
 HANDOFF_GDS_B := $(BUILD)/eco/$(DESIGN)_b.gds
 HANDOFF_SDC_B := constraints/$(DESIGN)_b_func.sdc constraints/$(DESIGN)_b_shift.sdc
-HANDOFF_BUILT_BY_B := make eco eco-gds
+HANDOFF_BUILT_BY_B := make eco
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_BUILD)/$(1)/$(DESIGN), .gds .lef .v _power.v _func.sdc _shift.sdc \
   _detector_pins.txt $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))

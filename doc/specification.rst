@@ -45,9 +45,10 @@ Units
                          ``ciu_sync``
    ====================  ===========================  =========================================================
 
-The lane count is the parameter ``LANES``. The current synthesis gives 36,520
-cells with one lane, close to the 36,000 planned. The lane alone synthesizes to
-19,236 cells, so two lanes would come to about 56,000, and ``LANES = 1``. One
+The lane count is the parameter ``LANES``. We estimated about 36,000 cells, and
+synthesis of the frozen RTL gives 36,468 with one lane (sign-off's count, the
+nine macros aside). The lane alone synthesizes to 19,236 cells, so two lanes
+would come to about 56,000, and ``LANES = 1``. One
 lane covers one hypothesis of a plane in 2,048 cycles, and the floorplan below
 is drawn for it. Two lanes would need the second read port of each bank, whose
 data pins lie on the outer edge of the bank, so a change to ``LANES = 2``
