@@ -23,6 +23,10 @@ set ::clock_tree_built 1
 read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef_file
+# Port budgets count from the register at the mean clock arrival when the SDC is read, so it is
+# read again on the extracted wires.
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
 
 set report [open $out_file w]
 proc section {title command} {
