@@ -12,9 +12,10 @@ design, floorplan and budgets in the specification.
 Status
 ======
 
-The RTL is frozen at commit ``6e01ed5`` and the outline at 3,076.48 by
-2,197.76 um. The A stepping is signed off (SIGNOFF PASS). The B stepping's
-state is given in the README, with the runs that made each figure.
+This is release 1.0 of the block. The RTL is frozen at commit ``6e01ed5``
+and the outline at 3,076.48 by 2,197.76 um. Both revisions are signed off at
+the release bars (SIGNOFF PASS) by one ``make signoff`` from a clean checkout.
+The README gives the commit and the run that made each figure.
 
 Clocks
 ======
@@ -36,6 +37,38 @@ a margin of about 4.2 ns (an estimate from typical-only SRAM models, see the
 specification, section Budgets). The block's port budgets count from the mean
 clock arrival at the block's registers, so the chip's timing of the ports must
 add the block's clock insertion delay.
+
+Clock insertion delay
+---------------------
+
+The table gives the delay from each clock pin to the clock pins of the
+block's sinks (registers, clock gates' registers and the macros' clock pins),
+from the clock report of the released layout (``make clock-report``, one
+session for each corner with that corner's extraction). Both revisions have
+the same tree, and their figures agree to the picosecond. The timing models
+already contain these delays in their arcs from ``clk`` and ``ring_clk``. The
+chip balances the pulse compressor's and the detector's clocks against the
+mean, so that a register there sees the same edge as the block's registers.
+
+.. table:: Clock insertion delay, ns
+
+   ============  ==============  ======  =======  =====  =====  =======
+   clock         corner          sinks   levels   min    mean   max
+   ============  ==============  ======  =======  =====  =====  =======
+   ``clk``       ss_100C_1v60    12,240  15, 16   4.593  4.898  5.108
+   ``clk``       tt_025C_1v80    12,240  15, 16   2.507  2.679  2.794
+   ``clk``       ff_n40C_1v95    12,240  15, 16   1.656  1.780  1.858
+   ``ring_clk``  ss_100C_1v60    163     5        1.596  1.641  1.659
+   ``ring_clk``  tt_025C_1v80    163     5        0.884  0.915  0.924
+   ``ring_clk``  ff_n40C_1v95    163     5        0.594  0.618  0.623
+   ============  ==============  ======  =======  =====  =====  =======
+
+The ``clk`` tree is deep for its size, nearly half the period at ss. Every
+sink sits 15 or 16 cells from the pin. Most trunk buffers drive only one or two
+others, so much of the depth repeats the wire across the 3 mm die or balances
+the ungated branches against the 204 clock gates and the subtrees behind them.
+The gated configuration registers come last. A later revision could shorten
+the tree, as the README says under weaknesses.
 
 The only paths between ``clk`` and ``ring_clk`` are inside the block, through
 its two-flop synchronizers, and the chip needs no constraint for them.
@@ -132,9 +165,9 @@ Scan
    =======================  ==================================================
 
 All flops are scan flops, and the chains are stitched by location after
-placement, so their lengths come from the layout. In the current layout, which
-is not yet frozen, chains 0 to 6 hold 1,746 or 1,747 flops and chain 7 holds
-163, so a full shift takes 1,747 cycles, about 70 us at 25 MHz. ``test_mode``
+placement, so their lengths come from the layout. In the released layout
+chains 0 to 6 hold 1,746 flops each and chain 7 holds
+163, so a full shift takes 1,746 cycles, about 70 us at 25 MHz. ``test_mode``
 bypasses the reset synchronizers, so the tester drives the resets directly.
 While ``scan_en`` is high the memory wrappers hold all chip selects inactive,
 and shifting never writes a bank or the table. The macros themselves are not in

@@ -18,6 +18,8 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 05_signoff_a           sign-off  +0.643   0        +0.147    39       0     606,828
 06_eco_b               sign-off  +0.643   0        +0.118    none     0     606,961
 07_clean_checkout_a    sign-off  +0.643   0        +0.147    39       0     606,828
+08_release_1_0 (A)     sign-off  +0.643   0        +0.147    39       0     606,828
+08_release_1_0 (B)     sign-off  +0.643   0        +0.118    none     0     606,961
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -25,5 +27,6 @@ passed all twelve layout checks that it ran. Run 04 froze the RTL and the outlin
 B stepping's repair on the A database (no layout of its own). Run 05 is the whole sign-off of the
 A stepping on the frozen RTL, SIGNOFF PASS. Run 06 is the B stepping's ECO on that database and
 its whole sign-off run; its hold figure is at 60 ps of uncertainty, and it reroutes only the nets
-that the ECO touched, so no global overflow is counted. Each run has its record in
-``NN_name.rst``.
+that the ECO touched, so no global overflow is counted. Run 08 is release 1.0: one ``make
+signoff`` from a clean checkout, both revisions at the release bars, SIGNOFF PASS on each. Each
+run has its record in ``NN_name.rst``.

@@ -10,19 +10,20 @@ four 512x32 banks and a 256x32 table. One lane processes one hypothesis of a pla
 
 ![neckar_ciu layout](runs/neckar_ciu.png)
 
+## Release 1.0
+
+This is release 1.0 of the block, the design of commit `4a967ef` (RTL frozen at `6e01ed5` and not
+changed since). Later commits change only documents, records and the path report. `make signoff` from a clean checkout of that commit with an empty build folder
+rebuilt the A layout, signed it off, made the B stepping by the ECO, signed that off, and ran the
+own checks, the hand-off views and the path report. Both sign-off runs used the release bars
+(`--release`, nothing open) and ended in SIGNOFF PASS with the record check passing, and every own
+check passed. That is run 08 in `runs/`, and the figures below come from it. Slacks through the
+SRAMs rest on their typical-only views, so those figures and the power and IR figures are
+estimates.
+
 ## Targets and results
 
-Both revisions are signed off. `signoff run signoff/neckar_ciu.toml` gave SIGNOFF PASS on the A
-layout of commit `0c6cb9a` (RTL freeze `6e01ed5`), run 05 in `runs/`, and
-`signoff run signoff/neckar_ciu_b.toml` gave SIGNOFF PASS on the B layout made from it by the ECO
-at commit `05733fc`, run 06. The own checks (floorplan and scan targets, four-state reset check,
-scan shift through every chain, clock report, hold-buffer share) pass on both. `make signoff-a`
-from a clean checkout of commit `f5081ce` rebuilt the A layout and passed again, with every
-recorded figure within 2% (run 07). `make signoff` has not been run as one command: its steps ran
-one by one on the commits named here. Slacks through the SRAMs rest on their typical-only views, so those figures
-and the power and IR figures are estimates.
-
-| target | specification | A stepping (run 05) | B stepping (run 06) |
+| target | specification | A stepping (run 08) | B stepping (run 08) |
 |---|---|---|---|
 | core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss |
 | hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps |
@@ -40,7 +41,22 @@ and the power and IR figures are estimates.
 | throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL |
 | cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |
 
-What is open is listed in `signoff/pending` and in the status of the integration notes.
+Nothing is open at the release bars, so there is no `signoff/pending`. The weaknesses that remain
+are listed below.
+
+## Hand-off views
+
+Both revisions are handed over. The integration notes describe the views, the clock insertion
+delay and the pins.
+
+| revision | built by | views by | folder |
+|---|---|---|---|
+| A stepping | `make layout` | `make handoff-a` | `build/handoff/A/` |
+| B stepping | `make eco` | `make handoff-b` | `build/handoff/B/` |
+
+Each folder holds the GDS, the LEF abstract, Liberty and SPEF for ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95, the netlist with and without supply pins, the SDC of each mode and the detector pin
+order, and `check.txt`, the result of the view check. `make handoff` builds both.
 
 ## Repository
 
@@ -52,8 +68,8 @@ What is open is listed in `signoff/pending` and in the status of the integration
 | `constraints/` | SDC by mode: `func`, `shift`, and the B stepping's `b_func`, `b_shift` |
 | `flow/` | one layout script per stage: floorplan, scan, grid, placement, clock tree, routing, finish |
 | `eco/` | the B stepping's timing ECO on the routed A database |
-| `scripts/` | own checks: floorplan and scan targets, reset X check, scan shift, clock tree, hold buffers |
-| `signoff/` | sign-off configurations of both revisions; the locked limits; `pending` |
+| `scripts/` | own checks (floorplan and scan targets, reset X check, scan shift, clock tree, hold buffers, hand-off views), the path report and the pictures |
+| `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, pictures and report excerpts |
 | `tools/` | tool-specific make includes and scripts, with versions and which tool runs each step |
@@ -69,20 +85,43 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 | `make ci` | the test command: model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, equivalence of the placed netlist, the early sign-off run |
 | `make layout` | synthesis to GDS of the A stepping in `build/flow/` |
 | `make eco` | the B stepping from the routed A database in `build/eco/` |
-| `make signoff` | both revisions from a clean checkout, both sign-off runs and the own checks |
+| `make signoff` | the release run: both revisions from a clean checkout, both sign-off runs at the release bars, the own checks, the hand-off views and the path report |
 | `make handoff` | the hand-off views of both revisions |
+| `make paths` | worst paths of each revision, mode and corner, the bank read and accumulator paths, and the endpoints under exceptions |
 
 ## Open items and known weaknesses
 
+- The `clk` tree's insertion delay is 4.59 to 5.11 ns at ss, nearly half the period (integration
+  notes, section Clock insertion delay). Every sink sits 15 or 16 cells from the pin, each about
+  0.35 ns at ss. The tree builder's trunk uses clkbuf_4 to clkbuf_16, and on most of its levels a
+  buffer drives one or two others (mean fanout 1.1 to 2.4), because it repeats the wire across the
+  3 mm die and delays the ungated branches to match the 204 clock gates and the subtrees of up to
+  three levels behind them. Below the trunk, 538 leaf buffers hold the leaf transition target of
+  0.2 ns. A later revision could drive the trunk at a fanout of four or more on wider clock wires
+  and place the clock gates at the leaf clusters so that no subtree hangs behind them. Sign-off's
+  clock-slew bar of 150 ps at tt (119 ps now) leaves little room to relax the leaf target. These
+  changes were not tried, and the A tree is released as it is.
+- Hold repair inserted 3,929 buffers (2.71% of the cell area): 1,873 on scan shift links, 1,841 on
+  functional paths and 215 on both. The repair kept 0.15 ns of margin on estimated wires, and after
+  detailed routing the extracted worst hold at ff read 0.040 ns, so the repair on extracted wires
+  added 2,218 of them. Sign-off then read +0.147 ns, within 6 ps of the flow's last figure, so a
+  smaller margin on extracted wires would likely have needed fewer buffers. That was not tried.
 - Three mutants survive the bench (a flop in the FFT's second twiddle, and two in the address
   generator, each left without its reset). Each differs from the design only in the first cycles of
   a reset shorter than the specified minimum, so no specified input shows it; this rests on
   reasoning and on runs, not on a proof. The mutant check passes with 29 of 30 and 18 of 20.
-- Sign-off's RTL comparison proves all but 455 of 37,785 compare points (in the FFT's first
-  twiddle multiplier); those rest on 20,000 random cycles.
+- Sign-off's RTL comparison leaves 455 of 37,785 compare points (in the FFT's first twiddle
+  multiplier) to 20,000 random cycles. Our own equivalence step proves the placed and the routed A
+  netlists and the B netlist equal to the RTL with no open compare point, with `scan_en` held at 0,
+  glitches on clocks and resets not looked for and the macros compared at their pins (run 08).
 - The SRAM macros have typical-only timing and power views. Every path through them, and the power
   and IR figures, are estimates; the DRC deck treats the macros as black boxes and did not check
   density.
+- Power (104 mW) is an estimate. Sign-off takes the activity of the workload run without cell
+  delays, so glitch power is left out, and the macros' share is only what their views state.
+- The floorplan check holds each scan chain to the cover of all scan flops and to balanced lengths,
+  not to a length of its own, so a loop cut out of a chain is found only by those two lines. The
+  hold-buffer count rests on the name prefix of the repair's buffers (run 08).
 - The RTL's assertions are disabled only while the synchronized reset is low, so runs of our own
   from a random start state show assertion errors in the first cycles. Sign-off's bench starts from
   zeros.
