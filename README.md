@@ -92,8 +92,8 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 ## Open items and known weaknesses
 
 - The `clk` tree's insertion delay is 4.59 to 5.11 ns at ss, nearly half the period (integration
-  notes, section Clock insertion delay). Every sink sits 15 or 16 cells from the pin, each about
-  0.35 ns at ss. The tree builder's trunk uses clkbuf_4 to clkbuf_16, and on most of its levels a
+  notes, section Clock insertion delay). Every sink sits 15 or 16 cells from the pin, each 0.25 to
+  0.4 ns at ss. The tree builder's trunk uses clkbuf_4 to clkbuf_16, and on most of its levels a
   buffer drives one or two others (mean fanout 1.1 to 2.4), because it repeats the wire across the
   3 mm die and delays the ungated branches to match the 204 clock gates and the subtrees of up to
   three levels behind them. Below the trunk, 538 leaf buffers hold the leaf transition target of
