@@ -20,3 +20,14 @@ FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_SDC=$(abspath $(FUNC_SDC)) FLOW_BUILD=$(
   echo "$(2): a constraint matches nothing"; exit 1; fi
 
 endef
+
+# The same in another build folder: $(3) folder, $(4) more environment settings
+define layout_stage_in
+@mkdir -p $(3)/logs
+FLOW_NETLIST=$(abspath $(NETLIST)) FLOW_BUILD=$(abspath $(3)) FLOW_HOOKS=$(abspath $(LAYOUT_HOOK_DIR)) $(4) \
+  $(LAYOUT_TOOL) -exit $(1) > $(3)/logs/$(2).log 2>&1 \
+  || { tail -30 $(3)/logs/$(2).log; exit 1; }
+@if grep -E '$(LAYOUT_LOG_FAILURES)' $(3)/logs/$(2).log; then \
+  echo "$(2): a constraint matches nothing"; exit 1; fi
+
+endef
