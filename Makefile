@@ -161,4 +161,5 @@ eco-estimate: scripts/eco_estimate.tcl
 	  grep -E '^eco-estimate:' $(CHECKS_BUILD)/eco/estimate.log; exit $$status
 
 include eco/eco.mk
+include stepping_c.mk
 include views.mk

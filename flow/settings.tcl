@@ -196,3 +196,8 @@ set ir(limit_pct) 3.0
 set ir(activity) 0.1
 set ir(bank_mw) 5.0
 set ir(table_mw) 2.0
+
+# A later stepping's own settings, which override these
+if {[info exists ::env(FLOW_STEPPING_SETTINGS)]} {
+  source $::env(FLOW_STEPPING_SETTINGS)
+}

@@ -18,6 +18,11 @@ foreach input [list $database $sdc_file] {
 
 # bounds in ns
 set transition_limit 1.0
+# Bounds of a later stepping on one clock: insertion delay by corner ("corner ns ..."), and cells
+# from the port to any sink
+set bounded_clock [expr {[info exists ::env(CLOCK_BOUNDED)] ? $::env(CLOCK_BOUNDED) : ""}]
+set insertion_bound [expr {[info exists ::env(CLOCK_MAX_INSERTION)] ? $::env(CLOCK_MAX_INSERTION) : {}}]
+set level_bound [expr {[info exists ::env(CLOCK_MAX_LEVELS)] ? $::env(CLOCK_MAX_LEVELS) : ""}]
 set macro_capture_limit 0.5
 # The block holds macros, so port registers get 3% of the period or 0.5 ns around the mean,
 # whichever is wider.
@@ -190,12 +195,26 @@ proc transition {pin} {
 }
 
 # Every register clock pin must hang on one of the two trees.
+# Spare flops have their clock pin tied low and are counted apart.
 set pin_object [dict create]
 set off_tree {}
+set spare_registers 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   dict set pin_object $name $pin
-  if {![dict exists $sink_clock $name] && ![string match *clkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  if {[dict exists $sink_clock $name] || [string match *clkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set split [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+  set driver ""
+  if {$inst ne "NULL"} {
+    set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL"} { set driver [driver_iterm $net] }
+  }
+  if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq $place(tie_master)} {
+    incr spare_registers
+  } else {
     lappend off_tree $name
   }
 }
@@ -220,6 +239,7 @@ proc say {text} {
 
 say "Clock tree of [file tail $database] at $corner, wires $wires"
 say "Latencies are midway between early and late arrival at the sink's clock pin."
+if {$spare_registers} { say "$spare_registers spare registers with their clock pin tied low" }
 if {[llength $off_tree]} {
   say "[llength $off_tree] register clock pins hang on neither tree, such as [lindex $off_tree 0]"
   incr failures
@@ -302,6 +322,15 @@ foreach clock $clock_names {
   say [format "%-9s %-13s %6d %8.3f %8.3f %8.3f %3d to %2d  earliest %s, latest %s" $clock $corner [llength $times] \
     [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times] \
     [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] $lowest $highest]
+  if {$clock ne $bounded_clock} { continue }
+  if {[dict exists $insertion_bound $corner] && [tcl::mathfunc::max {*}$times] > [dict get $insertion_bound $corner]} {
+    say "$clock: FAIL insertion delay [format %.3f [tcl::mathfunc::max {*}$times]] ns at $highest, bound [dict get $insertion_bound $corner] ns"
+    incr failures
+  }
+  if {$level_bound ne "" && [tcl::mathfunc::max {*}$levels] > $level_bound} {
+    say "$clock: FAIL [tcl::mathfunc::max {*}$levels] cells to a sink, bound $level_bound"
+    incr failures
+  }
 }
 
 # macro against capture registers

@@ -3,6 +3,8 @@
 set database $::env(HOLD_DB)
 set out_file $::env(HOLD_REPORT)
 set limit_percent 8.0
+# a later stepping's bound on the count
+set limit_count [expr {[info exists ::env(HOLD_MAX_COUNT)] ? $::env(HOLD_MAX_COUNT) : ""}]
 
 # Hold repair names every buffer that it inserts with this prefix, and no other step does.
 set prefix hold
@@ -102,14 +104,21 @@ dict for {name count} $masters {
   puts $line
 }
 
+set misses {}
 if {$share > $limit_percent} {
-  set verdict "hold-buffers: FAIL, [format %.2f $share] % over [format %.1f $limit_percent] %"
+  lappend misses "[format %.2f $share] % over [format %.1f $limit_percent] %"
+}
+if {$limit_count ne "" && $hold_count > $limit_count} {
+  lappend misses "$hold_count cells over $limit_count"
+}
+if {[llength $misses]} {
+  set verdict "hold-buffers: FAIL, [join $misses {, }]"
 } else {
   set verdict "hold-buffers: PASS"
 }
 puts $report $verdict
 puts $verdict
 close $report
-if {$share > $limit_percent} {
+if {[llength $misses]} {
   exit 1
 }

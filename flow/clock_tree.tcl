@@ -1,0 +1,230 @@
+# Clock tree of the C stepping, built level by level from the sinks up
+# Every sink of a clock ends up the same number of cells below the port. A clock gate takes the
+# place of a tree buffer at the level that its own subtree reaches.
+
+proc tree_center {items} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach item $items {
+    set sum_x [expr {$sum_x + [lindex $item 0]}]
+    set sum_y [expr {$sum_y + [lindex $item 1]}]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Load of a group in pF: its pins, and a star of wires from its centre scaled to a Steiner tree
+proc tree_load {items} {
+  lassign [tree_center $items] center_x center_y
+  set length 0.0
+  foreach item $items {
+    set length [expr {$length + abs([lindex $item 0] - $center_x) + abs([lindex $item 1] - $center_y)}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[llength $items] * $::tree(pin_cap) + $length / $dbu * $::tree(steiner_share) * $::tree(wire_cap)}]
+}
+
+proc tree_extent {items axis} {
+  set values [lmap item $items {lindex $item $axis}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# Splits {x y iterm} items into groups of at most size items and limit pF by cutting the longer
+# side, at a multiple of size where the group is too large.
+proc tree_split {items size limit} {
+  if {[llength $items] <= $size && ([llength $items] == 1 || [tree_load $items] <= $limit)} {
+    return [list $items]
+  }
+  set axis [expr {[tree_extent $items 0] >= [tree_extent $items 1] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set groups [expr {max(2, int(ceil([llength $items] / double($size))))}]
+  set cut [expr {int(ceil($groups / 2.0)) * $size}]
+  if {$cut >= [llength $items]} { set cut [expr {[llength $items] / 2}] }
+  return [concat [tree_split [lrange $sorted 0 [expr {$cut - 1}]] $size $limit] \
+    [tree_split [lrange $sorted $cut end] $size $limit]]
+}
+
+proc tree_cell {name master x y input_pin output_pin} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $block $cell $name]
+  lappend ::tree(cells) $name
+  $inst setLocation [expr {int($x - [$cell getWidth] / 2)}] [expr {int($y - [$cell getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm $output_pin] connect $net
+  return [list [$inst findITerm $input_pin] $net]
+}
+
+# Drives each group from a new buffer at its centre and returns the buffers' inputs as items.
+proc tree_level {items size limit master prefix} {
+  set inputs {}
+  foreach group [tree_split $items $size $limit] {
+    lassign [tree_center $group] x y
+    lassign [tree_cell ${prefix}_[incr ::tree(count)] $master $x $y A X] input net
+    foreach item $group { [lindex $item 2] connect $net }
+    lappend inputs [list $x $y $input]
+  }
+  return $inputs
+}
+
+proc tree_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Builds the tree below a net and leaves the net driving at most tree(fanout) items. A gate's
+# own subtree is built first, and the gate then counts as an item at the height that it reached.
+# Returns the height and the items left on the net, whose driver may take final_load pF.
+proc tree_build {net prefix final_load} {
+  set by_height [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    lassign [tree_point $iterm] x y
+    set height 0
+    if {[string match *lclkp* [[$inst getMaster] getName]]} {
+      set gate_prefix [string map {\\ "" . _ [ _ ] _} [$inst getName]]
+      set height [expr {[lindex [tree_build [[$inst findITerm GCLK] getNet] $gate_prefix $::tree(gate_load)] 0] + 1}]
+      dict set ::tree(gate_height) [$inst getName] $height
+    }
+    $iterm disconnect
+    dict lappend by_height $height [list $x $y $iterm]
+  }
+  set top [tcl::mathfunc::max {*}[dict keys $by_height]]
+  set items {}
+  for {set height 0} {1} {incr height} {
+    if {[dict exists $by_height $height]} { set items [concat $items [dict get $by_height $height]] }
+    if {![llength $items]} { continue }
+    set size [expr {$height ? $::tree(fanout) : $::tree(leaf_size)}]
+    set limit [expr {$height ? $::tree(load) : $::tree(leaf_load)}]
+    if {$height >= $top && [llength $items] <= $size && [tree_load $items] <= min($limit, $final_load)} { break }
+    if {$height >= $top && [llength [tree_split $items $size $limit]] == [llength $items]} { break }
+    set master [expr {$height ? $::tree(buffer) : $::tree(leaf_buffer)}]
+    set items [tree_level $items $size $limit $master ${prefix}_[expr {$height ? "level$height" : "leaf"}]]
+  }
+  foreach item $items { [lindex $item 2] connect $net }
+  return [list $height $items]
+}
+
+# Replaces a tree buffer by an inverter in its place.
+proc tree_invert {inst} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::tree(inverter)] $name]
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus PLACED
+  [$inverter findITerm A] connect $input
+  [$inverter findITerm Y] connect $output
+}
+
+# balancing
+# Each tree cell takes the size that brings the mean latency of a few sinks below it closest to
+# the median of its level, top level first, within the edge rate that its place allows. Early
+# branches get smaller cells, which also saves power.
+
+proc tree_output {inst} {
+  foreach name {X Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} { return $iterm }
+  }
+  return ""
+}
+
+proc tree_is_cell {inst} {
+  return [expr {[$inst getName] in $::tree(cells)}]
+}
+
+# Returns the cell's height above its sinks and up to four sink clock pins below it.
+proc tree_walk {inst} {
+  set loads {}
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set children {}
+  foreach iterm $loads {
+    if {[tree_is_cell [$iterm getInst]]} { lappend children [$iterm getInst] }
+  }
+  if {![llength $children]} {
+    set picks [lsort -unique [list 0 [expr {[llength $loads] / 3}] [expr {2 * [llength $loads] / 3}] [expr {[llength $loads] - 1}]]]
+    return [list 1 [lmap index $picks {lindex $loads $index}]]
+  }
+  set height 0
+  set sinks {}
+  foreach child [lsort -unique [list [lindex $children 0] [lindex $children end]]] {
+    lassign [tree_walk $child] child_height child_sinks
+    set height [expr {max($height, $child_height + 1)}]
+    set sinks [concat $sinks [lrange $child_sinks 0 1]]
+  }
+  return [list $height $sinks]
+}
+
+proc tree_latency {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set pin [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    with_output_to_variable report {report_arrival -scene slow -digits 4 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+      error "no rising clk arrival at [get_full_name $pin]"
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc tree_family {master} {
+  foreach {pattern sizes} $::tree(families) {
+    if {[regexp "^sky130_fd_sc_hd__${pattern}_\[0-9\]+\$" $master]} {
+      return [lmap size $sizes {string cat sky130_fd_sc_hd__ $pattern _ $size}]
+    }
+  }
+  return {}
+}
+
+proc tree_balance {} {
+  set block [ord::get_db_block]
+  set by_height [dict create]
+  foreach name $::tree(cells) {
+    set inst [$block findInst $name]
+    lassign [tree_walk $inst] height sinks
+    dict lappend by_height $height [list $inst $sinks]
+  }
+  set changed 0
+  foreach height [lsort -integer -decreasing [dict keys $by_height]] {
+    set cells [dict get $by_height $height]
+    set latencies [lsort -real [lmap cell $cells {tree_latency [lindex $cell 1]}]]
+    set target [lindex $latencies [expr {[llength $latencies] / 2}]]
+    set slew_limit [expr {$height == 1 ? $::tree(leaf_slew) : $::tree(slew)}]
+    foreach cell $cells {
+      lassign $cell inst sinks
+      set start [[$inst getMaster] getName]
+      set output [get_pins "[$inst getName]/[[[tree_output $inst] getMTerm] getName]"]
+      # A cell whose edge is too slow takes the largest size unless a smaller one meets the aim.
+      set best $start
+      set best_miss 1e9
+      if {[get_property $output slew_max] <= $slew_limit} {
+        set best_miss [expr {abs([tree_latency $sinks] - $target)}]
+      } else {
+        set best [lindex [tree_family $start] end]
+      }
+      foreach master [tree_family $start] {
+        if {$master eq $start} { continue }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        if {[get_property $output slew_max] > $slew_limit} { continue }
+        set miss [expr {abs([tree_latency $sinks] - $target)}]
+        if {$miss < $best_miss - 0.005} {
+          set best $master
+          set best_miss $miss
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $start} { incr changed }
+    }
+    puts [format "tree balance: height %d, %d cells, median %.3f ns" $height [llength $cells] $target]
+  }
+  puts "tree balance: $changed cells resized"
+}
