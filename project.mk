@@ -1,6 +1,6 @@
 # Project checks, continuous integration and sign-off
 
-.PHONY: model-check equiv-placed equiv-routed ci signoff signoff-a signoff-b own-checks handoff
+.PHONY: model-check equiv-placed equiv-routed ci signoff signoff-a signoff-b signoff-c own-checks handoff
 
 # reference model and its generated cases
 model-check:
@@ -34,6 +34,7 @@ own-checks:
 	$(MAKE) eco-hold-buffers
 	$(MAKE) equiv-routed
 	$(MAKE) eco-equiv
+	$(MAKE) own-checks-c
 
 # The release bars (--release: nothing may be open) apply to make signoff; signoff-a and signoff-b
 # alone take the working bars unless SIGNOFF_FLAGS says otherwise.
@@ -45,11 +46,15 @@ signoff-a: layout
 signoff-b: eco
 	signoff run signoff/neckar_ciu_b.toml $(SIGNOFF_FLAGS)
 
-# Both revisions from a clean checkout, then the own checks. The second run starts only after
-# the first has ended, since one run takes most of the machine's memory.
+signoff-c: layout-c
+	signoff run signoff/neckar_ciu_c.toml $(SIGNOFF_FLAGS)
+
+# The three revisions from a clean checkout, then the own checks. Each run starts only after
+# the one before has ended, since one run takes most of the machine's memory.
 signoff:
 	$(MAKE) signoff-a SIGNOFF_FLAGS=--release
 	$(MAKE) signoff-b SIGNOFF_FLAGS=--release
+	$(MAKE) signoff-c SIGNOFF_FLAGS=--release
 	$(MAKE) own-checks
 	$(MAKE) handoff
 	$(MAKE) paths

@@ -1,4 +1,4 @@
-# Hand-off views of both revisions, included at the end of the top Makefile
+# Hand-off views of the three revisions, included at the end of the top Makefile
 
 HANDOFF_BUILD := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -18,11 +18,17 @@ HANDOFF_GDS_B := $(BUILD)/eco/$(DESIGN)_b.gds
 HANDOFF_SDC_B := constraints/$(DESIGN)_b_func.sdc constraints/$(DESIGN)_b_shift.sdc
 HANDOFF_BUILT_BY_B := make eco
 
+# C stepping: the new clock tree and routing in A's abstract
+HANDOFF_DB_C := $(C_BUILD)/7_finish.odb
+HANDOFF_GDS_C := $(C_BUILD)/$(DESIGN).gds
+HANDOFF_SDC_C := constraints/$(DESIGN)_b_func.sdc constraints/$(DESIGN)_b_shift.sdc
+HANDOFF_BUILT_BY_C := make layout-c
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_BUILD)/$(1)/$(DESIGN), .gds .lef .v _power.v _func.sdc _shift.sdc \
   _detector_pins.txt $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-a handoff-b
-handoff: handoff-a handoff-b
+.PHONY: handoff handoff-a handoff-b handoff-c
+handoff: handoff-a handoff-b handoff-c
 
 # $(1): revision
 define handoff_check
@@ -35,6 +41,9 @@ handoff-a: $(call HANDOFF_VIEWS,A) scripts/check_views.py
 
 handoff-b: $(call HANDOFF_VIEWS,B) scripts/check_views.py
 	$(call handoff_check,B)
+
+handoff-c: $(call HANDOFF_VIEWS,C) scripts/check_views.py
+	$(call handoff_check,C)
 
 # The views take each database as it stands and never start a layout or ECO run. The key holds
 # the digest of the database and the GDS, so the views are written again only when these change.

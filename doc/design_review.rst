@@ -239,3 +239,92 @@ Reading of the specification
      - None in the RTL. The interface specification tells the software to
        write the commit together with the wanted run bit.
      - ``bench run +test=commit``
+
+Review of the C stepping's clock plan
+=====================================
+
+The clock distribution of the C stepping (specification, Clock distribution)
+was read against the requirements and the rest of the specification by a review
+that had no part in it. Runs 09 and 10 are the first routed C layouts and their
+sign-off (``runs/09_c_clock_tree.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - C-R1
+     - The mean ``clk`` arrival drops by about 1.4 ns at ss against the B
+       stepping. A chip balanced for B that takes C without rebalancing loses
+       that much of the ``det_ready`` and ``pc_*`` input budgets.
+     - serious
+     - The integration notes give C's insertion delays at each corner and say
+       that the chip's clock must be balanced again for C, from C's timing
+       models. The abstract is unchanged, the timing models are not.
+     - clock report at ss, tt and ff on the C database (run 09)
+   * - C-R2
+     - A port register 0.5 ns early, with 5% OCV on its clock path, leaves
+       about 2.45 ns of the 3.58 ns ``det_ready`` budget for the enable tree.
+     - minor
+     - None in the tree. Sign-off times the ports with OCV from the mean
+       arrival, and the port registers of C lie 0.475 ns from the mean at ss,
+       0.26 at tt and 0.15 at ff. The ``det_ready`` path meets setup in the
+       sign-off of C.
+     - sign-off of C, checks slack and clocks (run 10)
+   * - C-R3
+     - Nothing bounds hold between neighbours that hang on different branches,
+       such as a scan hop from an ungated register into a gated group.
+     - serious
+     - Hold is repaired on extracted wires at ff with 60 ps uncertainty and a
+       0.02 ns margin, and the hold-buffer count is an own check with the
+       bound of 2,000. The count missed the bound (2,523), listed as open.
+     - ``make hold-buffers-c``; sign-off hold at ff (run 10)
+   * - C-R4
+     - A gate that stands in at a higher level is clocked ahead of its
+       registers by 0.8 to 2 ns, which comes off its enable's setup time, and
+       the move lengthens the enable wire.
+     - minor
+     - Sign-off times every gating check at ss with the built tree, and the
+       timing repair after the tree sees the moved gates. No gating check
+       failed.
+     - sign-off of C, check slack (run 10)
+   * - C-R5
+     - A leaf made smaller to slow an early branch can break the 150 ps clock
+       edge bar at tt.
+     - serious
+     - Fixed: the edge is a hard limit of the sizing. A cell whose edge is
+       over the aim takes the largest size unless a smaller one meets it. A
+       trial with a 0.2 ns aim read 188 ps at tt; with 0.14 ns C reads 133 ps.
+     - clock report at tt (run 09); sign-off check clocks (run 10)
+   * - C-R6
+     - The bank read line leaves out clock OCV and the falling edge through
+       the inverter levels, and the macro clock has no bound against the
+       registers that drive its inputs.
+     - minor
+     - Sign-off times the macro paths with OCV and both edges. The own clock
+       report bounds a macro clock pin against its capture registers only. On
+       C, bank a3's port 1 is 0.58 ns before its capture registers at ss,
+       which adds to the read path's margin and is listed against the own
+       0.5 ns bound.
+     - clock report (run 09); sign-off check slack (run 10)
+   * - C-R7
+     - The plan does not state the steps after the tree, nor where the spare
+       flops sit with respect to the scan chains.
+     - minor
+     - The C stepping runs the A stepping's repair and routing steps on the
+       B stepping's constraints (1.0 ns transition, 60 ps hold uncertainty),
+       and the equivalence step proves the routed netlist equal to the RTL.
+       The spare flops are added by the layout, off the chains, with their
+       clock tied low.
+     - ``make equiv-c`` and ``make scan-sim-c`` (run 09)
+   * - C-R8
+     - The power targets cannot be checked from the plan: no sink count, no
+       cells per level and no B figures.
+     - minor
+     - The specification now gives 12,240 ``clk`` sinks and B's clock power
+       (15.49 mW of 104.20 mW); run 09 gives C's cells by level and size.
+     - sign-off check power (run 10)

@@ -727,6 +727,107 @@ views charge a bank 0.64 mW and the table 0.82 mW on average, so sign-off adds
 4.36 mW to each bank and 1.18 mW to the table (``power.macro_mw`` in
 ``signoff/neckar_ciu.toml``). All four figures are estimates.
 
+Clock distribution
+==================
+
+The A and B steppings carry the tree that the layout tool builds on its own. It
+reaches every one of the 12,240 ``clk`` sinks (12,222 registers and 18 macro
+clock pins) through 15 or 16 cells, 4.59 to 5.11 ns after the port at ss, with
+2,933 buffers and 204 clock gates. On the workload the clock network takes
+15.49 mW of the 104.20 mW of the B stepping (its sign-off, run 08).
+Most of its trunk buffers drive one or two others, the gates sit far from their
+registers, and the ungated branches are padded to match the gated ones. The C
+stepping replaces it with a distribution of our own, built by
+``flow/clock_tree.tcl`` on the A stepping's placement, and keeps everything
+else of the abstract.
+
+Trunk and levels
+----------------
+
+``clk`` enters on the south edge between banks b1 and b2. A ``clkbuf_16`` 20 um
+north of the pin drives one centre cell in the channel, placed at the centre of
+the cells that it drives, about 1.1 mm north of the pin. Below the centre the
+tree is built from the sinks up. The sinks are split by the longer side of
+their spread until each group has at most 30 sinks and an estimated load of
+0.08 pF, and each group gets a ``clkbuf_8`` at its centre. The same split, with
+at most 10 loads and 0.25 pF, then groups those buffers level by level until
+the centre cell can drive what is left. Every register therefore sits the same
+number of cells below the port, seven on the first routed trees.
+
+Clock gates
+-----------
+
+Each of the 204 clock gates moves to the centre of the clock pins that it
+drives, the 18 macro port gates to their macro's clock pin, and takes the
+``sdlclkp_4`` size. The tree below a gate is built first. The gate then stands
+in for a tree buffer at the level that its own subtree reaches, so a gated
+register has as many cells above it as an ungated one. The gate is slower than
+the buffer that it replaces, and the sizing below makes up most of that.
+
+Inverters and sizing
+--------------------
+
+At ss a ``clkinv_16`` stage takes 0.2 to 0.3 ns against 0.4 to 0.5 ns for a
+``clkbuf_16``. The levels above every gate are shared by all sinks, so the
+centre cell and an odd number of those levels are built from inverters and
+every sink still sees a rising edge. Each tree cell is then sized, top level
+first, to bring the mean latency of a few sinks below it closest to the median
+of its level. Early branches get smaller cells, which also saves power.
+
+Edge rate
+---------
+
+Sign-off holds register clock pins to 150 ps at the typical corner, where edges
+are about 0.6 times as slow as at ss, and extraction adds about half to the
+placement estimate on a leaf net. The sizing therefore keeps a leaf's output
+edge at 0.14 ns at ss on placement estimates, and the trunk's at 0.4 ns.
+
+What is balanced
+----------------
+
+All ``clk`` registers and the macro clock pins are balanced together, since
+data paths run between nearly every group of them. ``ring_clk`` keeps the tool's
+small tree (163 registers, five cells deep), because every path between the two
+clocks is bounded without clock latency. The 72 spare flops have their clock
+pin tied low and are no sinks.
+
+Bounds
+------
+
+.. table:: Clock targets of the C stepping
+
+   ===============================================  ==========================
+   target                                           C stepping
+   ===============================================  ==========================
+   ``clk`` insertion delay at ss, every sink        at most 3.5 ns
+   ``clk`` cells from the port to any sink          at most 10
+   clock power on the workload                      at most 11.0 mW
+   total power on the workload                      at most 100.0 mW
+   hold buffers                                     at most 2,000, under 8% of
+                                                    the cell area
+   port registers against the mean arrival          within 0.5 ns, each corner
+   macro clock pin against its capture registers    within 0.5 ns (own bound)
+   register clock pin edge at tt                    at most 150 ps
+   ===============================================  ==========================
+
+Port budgets count from the mean arrival of the registers, so insertion delay
+is not charged to them, but every port register must lie within 0.5 ns of that
+mean. The bank read path has 4.19 ns for wire and skew (see Budgets), and a
+capture register clocked later than its macro only adds to it. Hold at the
+capture register is never at risk, since the macro's data changes half a period
+after its clock.
+
+Hold margins
+------------
+
+On the B stepping, sign-off read hold 5 ps under the flow's own timer on
+extracted wires, while the estimates before routing moved by 0.077 ns
+(placement to global route) and 0.110 ns (global route to extraction). Hold
+buffers placed against the early estimates are therefore mostly wasted. The C
+stepping repairs hold with no margin before routing and with 0.02 ns on
+extracted wires, four times the difference to sign-off, on top of the 60 ps
+hold uncertainty of the constraints.
+
 Budgets
 =======
 

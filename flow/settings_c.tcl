@@ -49,3 +49,8 @@ set spare(mix) {
 set cts(hold_margin) 0.0
 set route(hold_margin) 0.0
 set route(extracted_hold_margin) 0.02
+
+# repair
+# The first C sign-off read nine scan enable pins at 1.003 ns against the 1.0 ns limit, so the
+# repairs on routed wires keep a wider slew margin than the A stepping's.
+set place(slew_margin) 30

@@ -1,7 +1,8 @@
 # Spare cells of the C stepping, for later metal-only fixes
 # One group of spare gates and flops sits at each point of a grid over the core, wherever the
-# point is clear of the macros. Each group has its own tie cell, which holds every spare input
-# low, and the flops' clocks with them, so that no spare is a clock sink.
+# point is clear of the macros. Each spare has its own tie cell, which holds its inputs low, the
+# flops' clocks with them, so that no spare is a clock sink. One tie cell for a whole group
+# crowded its contacts and broke the mcon spacing rule.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,22 +43,20 @@ for {set column 0} {$column < $spare(columns)} {incr column} {
     set y [expr {int([$core yMin] + ($row + 0.5) * [$core dy] / $spare(rows))}]
     if {![spare_clear $x $y]} { continue }
     incr group_count
-
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $place(tie_master)] spare_${group_count}_tie]
-    spare_place $tie $x $y
-    set low [odb::dbNet_create $block spare_${group_count}_low]
-    [$tie findITerm LO] connect $low
-    lappend spare_cells $tie
-
     set index 0
     foreach {master count} $spare(mix) {
       for {set copy 0} {$copy < $count} {incr copy} {
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] spare_${group_count}_[incr index]]
+        set name spare_${group_count}_[incr index]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         spare_place $inst $x $y
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $place(tie_master)] ${name}_tie]
+        spare_place $tie $x $y
+        set low [odb::dbNet_create $block ${name}_low]
+        [$tie findITerm LO] connect $low
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal]} { $iterm connect $low }
         }
-        lappend spare_cells $inst
+        lappend spare_cells $inst $tie
       }
     }
   }
