@@ -13,9 +13,11 @@ Status
 ======
 
 This is release 1.0 of the block. The RTL is frozen at commit ``6e01ed5``
-and the outline at 3,076.48 by 2,197.76 um. Both revisions are signed off at
-the release bars (SIGNOFF PASS) by one ``make signoff`` from a clean checkout.
-The README gives the commit and the run that made each figure.
+and the outline at 3,076.48 by 2,197.76 um. The A and B steppings are signed
+off at the release bars (SIGNOFF PASS) by one ``make signoff`` from a clean
+checkout. The C stepping is built and handed over but not signed off: it
+misses its power targets, as the README says. The README gives the commit and
+the run that made each figure.
 
 Clocks
 ======
@@ -69,6 +71,25 @@ others, so much of the depth repeats the wire across the 3 mm die or balances
 the ungated branches against the 204 clock gates and the subtrees behind them.
 The gated configuration registers come last. A later revision could shorten
 the tree, as the README says under weaknesses.
+
+The C stepping has a clock tree of its own (specification, Clock
+distribution). Its ``clk`` sinks arrive about 1.6 ns earlier at ss than in A
+and B, so the chip's clock must be balanced again when C takes B's place, from
+C's own timing models. The figures below are from the clock report of the C
+layout of run 10 (``make clock-report-c``).
+
+.. table:: Clock insertion delay of the C stepping, ns
+
+   ============  ==============  ======  =======  =====  =====  =======
+   clock         corner          sinks   levels   min    mean   max
+   ============  ==============  ======  =======  =====  =====  =======
+   ``clk``       ss_100C_1v60    12,240  7, 8     2.899  3.293  3.664
+   ``clk``       tt_025C_1v80    12,240  7, 8     1.618  1.825  2.046
+   ``clk``       ff_n40C_1v95    12,240  7, 8     1.086  1.218  1.361
+   ``ring_clk``  ss_100C_1v60    163     5        1.589  1.624  1.631
+   ``ring_clk``  tt_025C_1v80    163     5        0.885  0.908  0.914
+   ``ring_clk``  ff_n40C_1v95    163     5        0.599  0.615  0.621
+   ============  ==============  ======  =======  =====  =====  =======
 
 The only paths between ``clk`` and ``ring_clk`` are inside the block, through
 its two-flop synchronizers, and the chip needs no constraint for them.
@@ -176,10 +197,51 @@ any chain.
 Hand-off views
 ==============
 
-Both revisions are handed over, the A stepping and the B stepping (see the
-specification, section Revisions). ``make handoff`` writes the views of each
-revision into ``build/handoff/A/`` and ``build/handoff/B/`` and checks them.
-The cell is ``neckar_ciu`` in both.
+Three revisions are handed over: the A stepping, the B stepping (see the
+specification, section Revisions) and the C stepping, a new clock tree and
+routing of the same netlist. ``make handoff`` writes the views of each revision
+into ``build/handoff/A/``, ``build/handoff/B/`` and ``build/handoff/C/`` and
+checks them. The cell is ``neckar_ciu`` in all three.
+
+C has A's abstract: the same outline, pins, pin shapes and order, macro
+placement and power grid, which sign-off's frozen check (outline, pins, pin
+order) and the project's abstract check (``make abstract-check-c``: macros,
+pins and every shape of the grid against A's layout) hold. Its LEF therefore
+takes B's place in the chip floorplan unchanged. Its timing models differ:
+the clock arcs are about 1.6 ns shorter at ss, and the chip's clock balance and
+timing must be redone with C's Liberty and SPEF views. C uses B's constraints
+(1.0 ns transition, 60 ps hold uncertainty).
+
+Spare cells
+-----------
+
+C carries 936 spare cells for later metal-only fixes, in 36 groups on a grid of
+10 columns by 8 rows over the core, where a point is at least 20 um clear of
+the macros (``flow/spare_cells.tcl``). Each group holds 11 gates and 2 flops,
+each with its own tie cell (``conb_1``) that holds all its inputs low. The
+flops' clocks are tied low as well, so they are no clock sinks and no part of
+the scan chains.
+
+.. table:: Spare cells of each group
+
+   ====================  =====
+   cell                  count
+   ====================  =====
+   ``inv_2``             2
+   ``buf_4``             1
+   ``nand2_2``           2
+   ``nor2_2``            2
+   ``a21oi_2``           1
+   ``o21ai_2``           1
+   ``mux2_2``            1
+   ``xor2_2``            1
+   ``dfrtp_2``           2
+   ``conb_1`` (ties)     13
+   ====================  =====
+
+A metal-only fix finds the nearest group by the instance names
+``spare_<group>_<index>``, cuts the tie, and wires the spare's inputs and output
+on the metal layers.
 
 .. table:: Views of each revision
 

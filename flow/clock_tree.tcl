@@ -167,7 +167,7 @@ proc tree_latency {iterms} {
   set total 0.0
   foreach iterm $iterms {
     set pin [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-    with_output_to_variable report {report_arrival -scene slow -digits 4 $pin}
+    with_output_to_variable report {report_arrival -scene $::tree(balance_corner) -digits 4 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
       error "no rising clk arrival at [get_full_name $pin]"
     }

@@ -81,6 +81,15 @@ estimate_parasitics -placement
 tree_balance
 detailed_placement
 
+# test enables
+# The constraints hold scan_en and test_mode constant in both modes, so the timer sees no edge on
+# their nets and repair leaves them, while sign-off still checks their slew. The gates' moves
+# stretched those nets, which are repaired here without the case analysis.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
+detailed_placement
+
 # Port budgets count from the mean arrival of the built tree, so the SDC is read again.
 read_sdc $sdc_file
 set_max_transition $cts(max_transition) -clock_path [all_clocks]

@@ -17,6 +17,7 @@ set tree(load) 0.25
 set tree(gate_load) 0.25
 set tree(leaf_slew) 0.14
 set tree(slew) 0.4
+set tree(balance_corner) fast
 set tree(families) {
   clkbuf {2 4 8 16}
   clkinv {2 4 8 16}
@@ -46,8 +47,11 @@ set spare(mix) {
 }
 
 # hold margins
-set cts(hold_margin) 0.0
-set route(hold_margin) 0.0
+# A margin of zero or more also pads ends that meet hold narrowly: at zero the repair on global
+# routes added 1,872 buffers for 36 failing ends. Just under zero it pads none, and the repair on
+# extracted wires, with its own small margin, has the last word.
+set cts(hold_margin) -0.01
+set route(hold_margin) -0.01
 set route(extracted_hold_margin) 0.02
 
 # repair
