@@ -34,7 +34,7 @@ own-checks:
 	$(MAKE) eco-hold-buffers
 	$(MAKE) equiv-routed
 	$(MAKE) eco-equiv
-	$(MAKE) own-checks-c
+	$(MAKE) -k own-checks-c
 
 # The release bars (--release: nothing may be open) apply to make signoff; signoff-a and signoff-b
 # alone take the working bars unless SIGNOFF_FLAGS says otherwise.

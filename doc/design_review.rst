@@ -245,8 +245,8 @@ Review of the C stepping's clock plan
 
 The clock distribution of the C stepping (specification, Clock distribution)
 was read against the requirements and the rest of the specification by a review
-that had no part in it. Runs 09 and 10 are the first routed C layouts and their
-sign-off (``runs/09_c_clock_tree.rst``).
+that had no part in it. Run 09 holds the trials that followed and the first sign-off
+runs of C, run 10 the sign-off of the C layout that is handed over.
 
 .. list-table::
    :header-rows: 1
@@ -265,14 +265,14 @@ sign-off (``runs/09_c_clock_tree.rst``).
      - The integration notes give C's insertion delays at each corner and say
        that the chip's clock must be balanced again for C, from C's timing
        models. The abstract is unchanged, the timing models are not.
-     - clock report at ss, tt and ff on the C database (run 09)
+     - clock report at ss, tt and ff on the C database (run 10)
    * - C-R2
      - A port register 0.5 ns early, with 5% OCV on its clock path, leaves
        about 2.45 ns of the 3.58 ns ``det_ready`` budget for the enable tree.
      - minor
      - None in the tree. Sign-off times the ports with OCV from the mean
-       arrival, and the port registers of C lie 0.475 ns from the mean at ss,
-       0.26 at tt and 0.15 at ff. The ``det_ready`` path meets setup in the
+       arrival, and the port registers of C lie 0.378 ns from the mean at ss,
+       0.198 at tt and 0.127 at ff. The ``det_ready`` path meets setup in the
        sign-off of C.
      - sign-off of C, checks slack and clocks (run 10)
    * - C-R3
@@ -281,8 +281,9 @@ sign-off (``runs/09_c_clock_tree.rst``).
      - serious
      - Hold is repaired on extracted wires at ff with 60 ps uncertainty and a
        0.02 ns margin, and the hold-buffer count is an own check with the
-       bound of 2,000. The count missed the bound (2,523), listed as open.
-     - ``make hold-buffers-c``; sign-off hold at ff (run 10)
+       bound of 2,000. Early trials missed it (2,523 to 4,360); the C layout
+       has 1,271.
+     - ``make hold-buffers-c`` (runs 09 and 10); sign-off hold at ff (run 10)
    * - C-R4
      - A gate that stands in at a higher level is clocked ahead of its
        registers by 0.8 to 2 ns, which comes off its enable's setup time, and
@@ -298,19 +299,19 @@ sign-off (``runs/09_c_clock_tree.rst``).
      - serious
      - Fixed: the edge is a hard limit of the sizing. A cell whose edge is
        over the aim takes the largest size unless a smaller one meets it. A
-       trial with a 0.2 ns aim read 188 ps at tt; with 0.14 ns C reads 133 ps.
-     - clock report at tt (run 09); sign-off check clocks (run 10)
+       trial with a 0.2 ns aim read 188 ps at tt; with 0.14 ns C reads 132 ps.
+     - clock report at tt (runs 09 and 10); sign-off check clocks (run 10)
    * - C-R6
      - The bank read line leaves out clock OCV and the falling edge through
        the inverter levels, and the macro clock has no bound against the
        registers that drive its inputs.
      - minor
      - Sign-off times the macro paths with OCV and both edges. The own clock
-       report bounds a macro clock pin against its capture registers only. On
-       C, bank a3's port 1 is 0.58 ns before its capture registers at ss,
-       which adds to the read path's margin and is listed against the own
-       0.5 ns bound.
-     - clock report (run 09); sign-off check slack (run 10)
+       report bounds a macro clock pin against its capture registers only. In
+       the trials bank a3's port 1 came up to 0.58 ns before its capture
+       registers at ss, which adds to the read path's margin. On the C layout
+       the worst pair is 0.359 ns apart.
+     - clock report (runs 09 and 10); sign-off check slack (run 10)
    * - C-R7
      - The plan does not state the steps after the tree, nor where the spare
        flops sit with respect to the scan chains.
@@ -320,11 +321,12 @@ sign-off (``runs/09_c_clock_tree.rst``).
        and the equivalence step proves the routed netlist equal to the RTL.
        The spare flops are added by the layout, off the chains, with their
        clock tied low.
-     - ``make equiv-c`` and ``make scan-sim-c`` (run 09)
+     - ``make equiv-c`` and ``make scan-sim-c`` (run 10)
    * - C-R8
      - The power targets cannot be checked from the plan: no sink count, no
        cells per level and no B figures.
      - minor
      - The specification now gives 12,240 ``clk`` sinks and B's clock power
-       (15.49 mW of 104.20 mW); run 09 gives C's cells by level and size.
+       (15.49 mW of 104.20 mW); run 09 gives C's cells by size and their
+       power.
      - sign-off check power (run 10)

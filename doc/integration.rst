@@ -83,12 +83,12 @@ layout of run 10 (``make clock-report-c``).
    ============  ==============  ======  =======  =====  =====  =======
    clock         corner          sinks   levels   min    mean   max
    ============  ==============  ======  =======  =====  =====  =======
-   ``clk``       ss_100C_1v60    12,240  7, 8     2.899  3.293  3.664
-   ``clk``       tt_025C_1v80    12,240  7, 8     1.618  1.825  2.046
-   ``clk``       ff_n40C_1v95    12,240  7, 8     1.086  1.218  1.361
-   ``ring_clk``  ss_100C_1v60    163     5        1.589  1.624  1.631
-   ``ring_clk``  tt_025C_1v80    163     5        0.885  0.908  0.914
-   ``ring_clk``  ff_n40C_1v95    163     5        0.599  0.615  0.621
+   ``clk``       ss_100C_1v60    12,240  7, 8     2.912  3.290  3.647
+   ``clk``       tt_025C_1v80    12,240  7, 8     1.626  1.824  2.036
+   ``clk``       ff_n40C_1v95    12,240  7, 8     1.090  1.217  1.355
+   ``ring_clk``  ss_100C_1v60    163     5        1.587  1.624  1.629
+   ``ring_clk``  tt_025C_1v80    163     5        0.884  0.908  0.914
+   ``ring_clk``  ff_n40C_1v95    163     5        0.598  0.615  0.620
    ============  ==============  ======  =======  =====  =====  =======
 
 The only paths between ``clk`` and ``ring_clk`` are inside the block, through
@@ -206,7 +206,8 @@ checks them. The cell is ``neckar_ciu`` in all three.
 C has A's abstract: the same outline, pins, pin shapes and order, macro
 placement and power grid, which sign-off's frozen check (outline, pins, pin
 order) and the project's abstract check (``make abstract-check-c``: macros,
-pins and every shape of the grid against A's layout) hold. Its LEF therefore
+pins and every shape of the grid against A's layout) hold. Its LEF has A's size, pins and
+pin shapes (only the pins' antenna figures and the obstructions differ), so it
 takes B's place in the chip floorplan unchanged. Its timing models differ:
 the clock arcs are about 1.6 ns shorter at ss, and the chip's clock balance and
 timing must be redone with C's Liberty and SPEF views. C uses B's constraints
@@ -215,33 +216,33 @@ timing must be redone with C's Liberty and SPEF views. C uses B's constraints
 Spare cells
 -----------
 
-C carries 936 spare cells for later metal-only fixes, in 36 groups on a grid of
+C carries 468 spare cells for later metal-only fixes, in 36 groups on a grid of
 10 columns by 8 rows over the core, where a point is at least 20 um clear of
-the macros (``flow/spare_cells.tcl``). Each group holds 11 gates and 2 flops,
-each with its own tie cell (``conb_1``) that holds all its inputs low. The
-flops' clocks are tied low as well, so they are no clock sinks and no part of
-the scan chains.
+the macros (``flow/spare_cells.tcl``). Each group holds 11 gates and 2 flops.
+Every input pin of a spare has its own tie cell (``conb_1``, 1,008 in all) that
+holds it low. The flops' clocks are tied low as well, so they are no clock
+sinks and no part of the scan chains.
 
 .. table:: Spare cells of each group
 
-   ====================  =====
-   cell                  count
-   ====================  =====
-   ``inv_2``             2
-   ``buf_4``             1
-   ``nand2_2``           2
-   ``nor2_2``            2
-   ``a21oi_2``           1
-   ``o21ai_2``           1
-   ``mux2_2``            1
-   ``xor2_2``            1
-   ``dfrtp_2``           2
-   ``conb_1`` (ties)     13
-   ====================  =====
+   ====================  =====  ===========
+   cell                  count  tie cells
+   ====================  =====  ===========
+   ``inv_2``             2      2
+   ``buf_4``             1      1
+   ``nand2_2``           2      4
+   ``nor2_2``            2      4
+   ``a21oi_2``           1      3
+   ``o21ai_2``           1      3
+   ``mux2_2``            1      3
+   ``xor2_2``            1      2
+   ``dfrtp_2``           2      6
+   ====================  =====  ===========
 
 A metal-only fix finds the nearest group by the instance names
-``spare_<group>_<index>``, cuts the tie, and wires the spare's inputs and output
-on the metal layers.
+``spare_<group>_<index>`` (ties ``spare_<group>_<index>_tie_<pin>``), cuts the
+ties of the pins that it uses, and wires the spare's inputs and output on the
+metal layers.
 
 .. table:: Views of each revision
 

@@ -1,8 +1,9 @@
 # Spare cells of the C stepping, for later metal-only fixes
 # One group of spare gates and flops sits at each point of a grid over the core, wherever the
-# point is clear of the macros. Each spare has its own tie cell, which holds its inputs low, the
-# flops' clocks with them, so that no spare is a clock sink. One tie cell for a whole group
-# crowded its contacts and broke the mcon spacing rule.
+# point is clear of the macros. Every input pin of a spare has a tie cell of its own that holds it
+# low, the flops' clocks with them, so that no spare is a clock sink. Tie cells shared by a whole
+# group, and later by the inputs of one spare, crowded their contacts and broke the mcon spacing
+# rule.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -49,14 +50,17 @@ for {set column 0} {$column < $spare(columns)} {incr column} {
         set name spare_${group_count}_[incr index]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         spare_place $inst $x $y
-        set tie [odb::dbInst_create $block [[ord::get_db] findMaster $place(tie_master)] ${name}_tie]
-        spare_place $tie $x $y
-        set low [odb::dbNet_create $block ${name}_low]
-        [$tie findITerm LO] connect $low
+        lappend spare_cells $inst
+        set pin_index 0
         foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal]} { $iterm connect $low }
+          if {![$iterm isInputSignal]} { continue }
+          set tie [odb::dbInst_create $block [[ord::get_db] findMaster $place(tie_master)] ${name}_tie_[incr pin_index]]
+          spare_place $tie $x $y
+          set low [odb::dbNet_create $block ${name}_low_$pin_index]
+          [$tie findITerm LO] connect $low
+          $iterm connect $low
+          lappend spare_cells $tie
         }
-        lappend spare_cells $inst $tie
       }
     }
   }

@@ -26,6 +26,7 @@ UNITS = [
 ]
 OTHER = ("other", "plane control, resets", 0x6E6E6E)
 CLOCK_TREE = ("clock", "clock tree", 0xC8C8C8)
+SPARES = ("spare", "spare cells", 0x000000)
 
 # pin groups by name, first match wins
 PIN_GROUPS = [
@@ -38,7 +39,8 @@ PIN_GROUPS = [
 ]
 
 PHYSICAL_CELL = re.compile(r"__(fill|tap|decap|diode)")
-CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)_")
+# the tree builder's cells, and those of the C stepping's own tree (flow/clock_tree.tcl)
+CLOCK_TREE_NAME = re.compile(r"^(clkbuf|clkload|clkinv|delaybuf)_|^clk_(port|center|leaf_|level)|_(leaf|level[0-9]+)_[0-9]+$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 # Clock, reset and scan pins take no part in the vote, because those trees cross every unit.
@@ -196,10 +198,12 @@ def assign_units(design, drawn):
     free = []
     for name in drawn:
         unit = unit_of(name)
-        if unit:
-            units[name] = unit
-        elif CLOCK_TREE_NAME.match(name):
+        if CLOCK_TREE_NAME.search(name):
             units[name] = CLOCK_TREE[0]
+        elif unit:
+            units[name] = unit
+        elif name.startswith("spare_"):
+            units[name] = SPARES[0]
         else:
             free.append(name)
     free_set = set(free)
@@ -333,7 +337,8 @@ def main():
     print(f"{len(free)} of {len(drawn)} cells unnamed, vote settled after {rounds} rounds")
     print(f"{'unit':20s} {'named':>7s} {'voted':>7s} {'share':>7s}")
     free_set = set(free)
-    for unit, name, _ in UNITS + [OTHER, CLOCK_TREE]:
+    unit_groups = UNITS + [OTHER, CLOCK_TREE] + ([SPARES] if SPARES[0] in units.values() else [])
+    for unit, name, _ in unit_groups:
         cells = [cell for cell in drawn if units.get(cell, OTHER[0]) == unit]
         voted = sum(1 for cell in cells if cell in free_set)
         print(f"{name:20s} {len(cells) - voted:7d} {voted:7d} {100.0 * len(cells) / len(drawn):6.1f}%")
@@ -348,7 +353,7 @@ def main():
             pin_layers[colour] = picture.layer(colour, colour)
     macro_shapes = picture.layer(0xF0F0F0, 0x202020, width=3)
     unit_shapes = {}
-    for unit, _, colour in UNITS + [OTHER, CLOCK_TREE]:
+    for unit, _, colour in unit_groups:
         unit_shapes[unit] = picture.layer(colour, colour)
     die_shapes = picture.layer(0xFCFCFC, 0x808080, width=2)
 
@@ -412,7 +417,7 @@ def main():
     side_rows = 1 + max([row for edge, row in taken if edge in ("west", "east")], default=0)
 
     # legend under the die, in columns as wide as their longest name
-    entries = UNITS + [OTHER, CLOCK_TREE]
+    entries = unit_groups
     legend_top = bottom - PIN_LENGTH - 15 - south_rows * PIN_TEXT * 1.4 - LEGEND_TEXT
     x = left
     for column in range(0, len(entries), LEGEND_ROWS):
