@@ -20,6 +20,9 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 07_clean_checkout_a    sign-off  +0.643   0        +0.147    39       0     606,828
 08_release_1_0 (A)     sign-off  +0.643   0        +0.147    39       0     606,828
 08_release_1_0 (B)     sign-off  +0.643   0        +0.118    none     0     606,961
+09_c_clock_tree (c5)   sign-off  +0.463   0        +0.069    not read 3     616,320
+09_c_clock_tree (c7)   sign-off  +0.364   0        +0.077    not read 0     621,670
+10_signoff_c           sign-off  +0.692   0        +0.067    not read 0     621,480
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -28,5 +31,9 @@ B stepping's repair on the A database (no layout of its own). Run 05 is the whol
 A stepping on the frozen RTL, SIGNOFF PASS. Run 06 is the B stepping's ECO on that database and
 its whole sign-off run; its hold figure is at 60 ps of uncertainty, and it reroutes only the nets
 that the ECO touched, so no global overflow is counted. Run 08 is release 1.0: one ``make
-signoff`` from a clean checkout, both revisions at the release bars, SIGNOFF PASS on each. Each
-run has its record in ``NN_name.rst``.
+signoff`` from a clean checkout, both revisions at the release bars, SIGNOFF PASS on each. Run 09
+holds the trials of the C stepping's clock tree and its first two sign-off runs: c5 failed routing,
+drc, electrical and the power goals, c7 electrical and the power goals. Run 10 is the sign-off of
+the C layout that is handed over, which failed only the two power goals. The C runs' hold figures
+are at 60 ps of uncertainty, and their global-route overflow was not read. Each run has its record
+in ``NN_name.rst``.

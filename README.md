@@ -21,42 +21,58 @@ check passed. That is run 08 in `runs/`, and the figures below come from it. Sla
 SRAMs rest on their typical-only views, so those figures and the power and IR figures are
 estimates.
 
+## C stepping, not yet released
+
+The C stepping is a new clock tree and routing of the same netlist in A's abstract (same outline,
+pins, macros and power grid), built by `make layout-c`. It is not signed off: its sign-off (run 10,
+flow of commit `9c6f08c`, built and run in the work tree) passed every check but its two power
+goals, and its clk insertion delay misses its own bound. These three misses stand in
+`signoff/pending`. Release 1.1 is therefore not declared, and `make signoff`, which now takes in
+C at the release bars, was not run with C. Release 1.0 of A and B stands as above. The picture of
+the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
+
 ## Targets and results
 
-| target | specification | A stepping (run 08) | B stepping (run 08) |
-|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss |
-| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps |
-| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met |
-| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps |
-| pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met |
-| detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met |
-| ring ports, north | 25 ns in and out | met | met |
-| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns |
-| hold buffers | under 8% of cell area | 2.71% | 2.71% |
-| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |
-| outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) |
-| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged |
-| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW |
-| throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL |
-| cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |
+| target | specification | A stepping (run 08) | B stepping (run 08) | C stepping (run 10) |
+|---|---|---|---|---|
+| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.692 ns |
+| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.067 ns at 60 ps |
+| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met |
+| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +10.98 ns, hold +0.067 ns at 60 ps |
+| pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met |
+| detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met |
+| ring ports, north | 25 ns in and out | met | met | met |
+| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) |
+| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.82% |
+| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  |
+| outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) |
+| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean |
+| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.39% (7.1 mV) at 105 mW |
+| throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL |
+| cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  |
+| C: clock power, workload | at most 11.0 mW | | 15.49 mW | **16.34 mW, missed** |
+| C: total power, workload | at most 100.0 mW | | 104.20 mW | **105.23 mW, missed** |
+| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | **3.647 ns, missed** (mean 3.290) |
+| C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 |
+| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,271 |
 
-Nothing is open at the release bars, so there is no `signoff/pending`. The weaknesses that remain
-are listed below.
+Nothing of A and B is open. `signoff/pending` lists the three misses of the C stepping; the
+weaknesses that remain are listed below.
 
 ## Hand-off views
 
-Both revisions are handed over. The integration notes describe the views, the clock insertion
-delay and the pins.
+Three revisions are handed over, C without sign-off. The integration notes describe the views,
+the clock insertion delay, C's spare cells and the pins.
 
 | revision | built by | views by | folder |
 |---|---|---|---|
 | A stepping | `make layout` | `make handoff-a` | `build/handoff/A/` |
 | B stepping | `make eco` | `make handoff-b` | `build/handoff/B/` |
+| C stepping | `make layout-c` | `make handoff-c` | `build/handoff/C/` |
 
 Each folder holds the GDS, the LEF abstract, Liberty and SPEF for ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95, the netlist with and without supply pins, the SDC of each mode and the detector pin
-order, and `check.txt`, the result of the view check. `make handoff` builds both.
+order, and `check.txt`, the result of the view check. `make handoff` builds all three.
 
 ## Repository
 
@@ -66,10 +82,10 @@ order, and `check.txt`, the result of the view check. `make handoff` builds both
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench (12 runs) and simulation models of the SRAM macros |
 | `constraints/` | SDC by mode: `func`, `shift`, and the B stepping's `b_func`, `b_shift` |
-| `flow/` | one layout script per stage: floorplan, scan, grid, placement, clock tree, routing, finish |
+| `flow/` | one layout script per stage: floorplan, scan, grid, placement, clock tree, routing, finish; the C stepping's own clock tree, spare cells and settings (`stepping_c.mk` drives them) |
 | `eco/` | the B stepping's timing ECO on the routed A database |
 | `scripts/` | own checks (floorplan and scan targets, reset X check, scan shift, clock tree, hold buffers, hand-off views), the path report and the pictures |
-| `signoff/` | sign-off configurations of both revisions and the locked limits |
+| `signoff/` | sign-off configurations of the three revisions, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, pictures and report excerpts |
 | `tools/` | tool-specific make includes and scripts, with versions and which tool runs each step |
@@ -85,13 +101,26 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 | `make ci` | the test command: model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, equivalence of the placed netlist, the early sign-off run |
 | `make layout` | synthesis to GDS of the A stepping in `build/flow/` |
 | `make eco` | the B stepping from the routed A database in `build/eco/` |
-| `make signoff` | the release run: both revisions from a clean checkout, both sign-off runs at the release bars, the own checks, the hand-off views and the path report |
-| `make handoff` | the hand-off views of both revisions |
+| `make signoff` | the release run: the three revisions from a clean checkout, their sign-off runs at the release bars, the own checks, the hand-off views and the path report |
+| `make layout-c` | the C stepping on A's placement in `build/flow_c/` |
+| `make own-checks-c` | C's abstract check against A, clock report with C's bounds, hold buffers, scan shift, equivalence |
+| `make handoff` | the hand-off views of the three revisions |
 | `make paths` | worst paths of each revision, mode and corner, the bank read and accumulator paths, and the endpoints under exceptions |
 
 ## Open items and known weaknesses
 
-- The `clk` tree's insertion delay is 4.59 to 5.11 ns at ss, nearly half the period (integration
+- The C stepping misses its power targets: 16.34 mW of clock power against 11.0, and 105.23 mW in
+  all against 100.0 (run 10). Its tree reaches every sink through 7 or 8 cells, but the clock edge
+  bar of 150 ps at tt holds most leaves at clkbuf_16 for about ten registers each, and 1,088
+  clkbuf_16 cells take 13.7 mW. Three trees were tried (the tool's with moved gates, the tool's
+  below taps of our own, our own), all between 14.8 and 16.5 mW (run 09). Leaves that serve more
+  registers at the edge bar, for example by placing the registers of a gated group together, were
+  not tried. Power recovery at the tree stage gave 0.35% of cell area and was not taken.
+- C's clk insertion delay is 3.647 ns at ss against its bound of 3.5 ns (mean 3.290 ns).
+- The hold repair of the flow pads ends that meet hold narrowly whenever its margin is zero or more
+  (run 09). C repairs with a margin just under zero before routing and 0.02 ns on extracted wires;
+  A and B keep their released margins.
+- The A and B steppings keep the tool's tree: the `clk` tree's insertion delay is 4.59 to 5.11 ns at ss, nearly half the period (integration
   notes, section Clock insertion delay). Every sink sits 15 or 16 cells from the pin, each 0.25 to
   0.4 ns at ss. The tree builder's trunk uses clkbuf_4 to clkbuf_16, and on most of its levels a
   buffer drives one or two others (mean fanout 1.1 to 2.4), because it repeats the wire across the
