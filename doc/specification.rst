@@ -771,8 +771,9 @@ At ss a ``clkinv_16`` stage takes 0.2 to 0.3 ns against 0.4 to 0.5 ns for a
 ``clkbuf_16``. The levels above every gate are shared by all sinks, so the
 centre cell and an odd number of those levels are built from inverters and
 every sink still sees a rising edge. Each tree cell is then sized, top level
-first, to bring the mean latency of a few sinks below it closest to the median
-of its level. Early branches get smaller cells, which also saves power.
+first, to bring the mean latency of a few sinks below it at the fast corner,
+where hold is repaired, closest to the median of its level. Early branches get
+smaller cells.
 
 Edge rate
 ---------
@@ -824,9 +825,18 @@ On the B stepping, sign-off read hold 5 ps under the flow's own timer on
 extracted wires, while the estimates before routing moved by 0.077 ns
 (placement to global route) and 0.110 ns (global route to extraction). Hold
 buffers placed against the early estimates are therefore mostly wasted. The C
-stepping repairs hold with no margin before routing and with 0.02 ns on
-extracted wires, four times the difference to sign-off, on top of the 60 ps
-hold uncertainty of the constraints.
+stepping repairs hold with a margin just under zero before routing, since the
+repair pads every end that meets hold narrowly at a margin of zero or more, and
+with 0.02 ns on extracted wires, four times the difference to sign-off, on top
+of the 60 ps hold uncertainty of the constraints.
+
+Test enables
+------------
+
+The constraints hold ``scan_en`` and ``test_mode`` constant in both modes, so the
+timer sees no edge on their nets, while sign-off checks their slew. Moving the
+clock gates stretches the nets to their test enable pins, so the
+tree stage repairs those nets without the case analysis.
 
 Budgets
 =======
