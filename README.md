@@ -13,7 +13,7 @@ four 512x32 banks and a 256x32 table. One lane processes one hypothesis of a pla
 ## Release 1.0
 
 This is release 1.0 of the block, the design of commit `4a967ef` (RTL frozen at `6e01ed5` and not
-changed since). Later commits change only documents, records and the path report. `make signoff` from a clean checkout of that commit with an empty build folder
+changed since). Later commits add the C stepping and change no result of A or B: the A layout rebuilt from commit `9c6f08c` has the same DEF and netlist, byte for byte, as before. `make signoff` from a clean checkout of that commit with an empty build folder
 rebuilt the A layout, signed it off, made the B stepping by the ECO, signed that off, and ran the
 own checks, the hand-off views and the path report. Both sign-off runs used the release bars
 (`--release`, nothing open) and ended in SIGNOFF PASS with the record check passing, and every own
