@@ -53,6 +53,25 @@ layout. The 170 cells let off in the runs of A and B are their 170 antenna
 diodes, counted the same way in their routed netlists. The 494,209 instances
 dropped from the candidate are its 54,437 taps and 439,772 fillers.
 
+New checks on bad inputs
+------------------------
+
+The abstract check (``scripts/abstract_check.py``) passed A's DEF against
+itself and against B's, and failed each of five copies of A's DEF with one
+planted change, on the line of the group that changed::
+
+   macro moved one site     macros: 9 in reference, 9 in layout, 1 difference
+                              u_bank_b1.u_macro: FIXED (825240 67260) N -> FIXED (825700 67260) N
+   macro flipped            u_table.u_macro: (81880 569300) N -> (81880 569300) FN
+   strap shifted            grid VPWR: ... 2 differences (missing / extra ROUTED met4 1600 ... STRIPE)
+   strap removed            grid VPWR: 70241 in reference, 70240 in layout, 1 difference
+   pin moved                det_valid: at (3076080 1186940) N -> at (3076080 1187620) N
+
+A truncated DEF, one without special nets, a missing file and an empty file
+failed as unreadable. The clock report's insertion bound failed on the C layout
+itself (above), and the hold-buffer count bound on trials c2, c4 to c8 (run 09).
+The count of spare flops with their clock tied low was not given a bad input.
+
 Against the B stepping
 ----------------------
 
