@@ -69,7 +69,7 @@ planted change, on the line of the group that changed::
 
 A truncated DEF, one without special nets, a missing file and an empty file
 failed as unreadable. The clock report's insertion bound failed on the C layout
-itself (above), and the hold-buffer count bound on trials c2, c4 to c8 (run 09).
+itself (above), and the hold-buffer count bound on trials c2, c4, c5, c6 and c8 (run 09).
 The count of spare flops with their clock tied low was not given a bad input.
 
 Against the B stepping
