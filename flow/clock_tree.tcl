@@ -98,24 +98,74 @@ proc tree_build {net prefix final_load} {
     if {![llength $items]} { continue }
     set size [expr {$height ? $::tree(fanout) : $::tree(leaf_size)}]
     set limit [expr {$height ? $::tree(load) : $::tree(leaf_load)}]
+    if {$height == 0 && $prefix in $::tree(paired)} {
+      set size $::tree(pair_leaf_size)
+      set limit $::tree(pair_leaf_load)
+    }
     if {$height >= $top && [llength $items] <= $size && [tree_load $items] <= min($limit, $final_load)} { break }
     if {$height >= $top && [llength [tree_split $items $size $limit]] == [llength $items]} { break }
     set master [expr {$height ? $::tree(buffer) : $::tree(leaf_buffer)}]
+    if {$height in {1 2} && $prefix in $::tree(paired)} {
+      set items [tree_pairs $items $size $limit $master $prefix $height]
+      continue
+    }
     set items [tree_level $items $size $limit $master ${prefix}_[expr {$height ? "level$height" : "leaf"}]]
   }
   foreach item $items { [lindex $item 2] connect $net }
   return [list $height $items]
 }
 
+# Inverter pairs: under a net named in tree(paired), the leaves are grouped apart from the gates
+# at their height, and each such group's cell and its leaves later become inverters, which drive a
+# pF for about two thirds of a clock buffer's energy. Gates driving their registers directly stay
+# under buffers, so that every sink keeps an even count of inversions. One level up the pairs are
+# grouped apart again, since a pair is faster than a gate and its leaf, and the cells above can
+# then be sized to match them. Returns the new items.
+proc tree_pairs {items size limit master prefix height} {
+  set pairs {}
+  set others {}
+  foreach item $items {
+    set name [[[lindex $item 2] getInst] getName]
+    if {($height == 1 && [string match ${prefix}_leaf_* $name]) || ($height == 2 && $name in $::tree(inverted))} {
+      lappend pairs $item
+    } else {
+      lappend others $item
+    }
+  }
+  set result {}
+  if {[llength $pairs]} {
+    if {$height == 1} {
+      set pin_cap $::tree(pin_cap)
+      set ::tree(pin_cap) $::tree(pair_pin_cap)
+      set above [tree_level $pairs $::tree(pair_fanout) $limit $master ${prefix}_level1]
+      set ::tree(pin_cap) $pin_cap
+      foreach item [concat $pairs $above] {
+        lappend ::tree(inverted) [[[lindex $item 2] getInst] getName]
+      }
+    } else {
+      set pin_cap $::tree(pin_cap)
+      set ::tree(pin_cap) $::tree(pair_top_pin_cap)
+      set above [tree_level $pairs $size $limit $master ${prefix}_level$height]
+      set ::tree(pin_cap) $pin_cap
+    }
+    set result $above
+  }
+  if {[llength $others]} {
+    set result [concat $result [tree_level $others $size $limit $master ${prefix}_level$height]]
+  }
+  return $result
+}
+
 # Replaces a tree buffer by an inverter in its place.
-proc tree_invert {inst} {
+proc tree_invert {inst {master ""}} {
   set block [ord::get_db_block]
   set name [$inst getName]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
   lassign [$inst getLocation] x y
   odb::dbInst_destroy $inst
-  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::tree(inverter)] $name]
+  if {$master eq ""} { set master $::tree(inverter) }
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inverter setLocation $x $y
   $inverter setPlacementStatus PLACED
   [$inverter findITerm A] connect $input
@@ -203,22 +253,24 @@ proc tree_balance {} {
       lassign $cell inst sinks
       set start [[$inst getMaster] getName]
       set output [get_pins "[$inst getName]/[[[tree_output $inst] getMTerm] getName]"]
-      # A cell whose edge is too slow takes the largest size unless a smaller one meets the aim.
-      set best $start
-      set best_miss 1e9
-      if {[get_property $output slew_max] <= $slew_limit} {
-        set best_miss [expr {abs([tree_latency $sinks] - $target)}]
-      } else {
-        set best [lindex [tree_family $start] end]
-      }
+      # Of the sizes whose edge is fast enough, a cell takes the smallest that comes within
+      # tree(size_tolerance) of the best match to the aim, since the tree's power goes with its
+      # cells' size. A cell that no size serves takes the largest.
+      set misses {}
       foreach master [tree_family $start] {
-        if {$master eq $start} { continue }
         $inst swapMaster [[ord::get_db] findMaster $master]
         if {[get_property $output slew_max] > $slew_limit} { continue }
-        set miss [expr {abs([tree_latency $sinks] - $target)}]
-        if {$miss < $best_miss - 0.005} {
-          set best $master
-          set best_miss $miss
+        lappend misses $master [expr {abs([tree_latency $sinks] - $target)}]
+      }
+      set best [lindex [tree_family $start] end]
+      if {[llength $misses]} {
+        set least [tcl::mathfunc::min {*}[dict values $misses]]
+        foreach {master miss} $misses {
+          set tolerance [expr {[string match $::tree(power_cells) [$inst getName]] ? $::tree(size_tolerance) : 0.0}]
+          if {$miss <= $least + $tolerance} {
+            set best $master
+            break
+          }
         }
       }
       $inst swapMaster [[ord::get_db] findMaster $best]

@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 set tree(count) 0
 set tree(cells) {}
 set tree(gate_height) [dict create]
+set tree(inverted) {}
 set clk_net [$block findNet $scan(core_clock)]
 lassign [tree_build $clk_net clk $tree(load)] height top_items
 set tree(cells) [concat $tree(cells) [dict keys $tree(gate_height)]]
@@ -64,8 +65,12 @@ foreach inst [$block getInsts] {
     tree_invert $inst
   }
 }
+# inverter pairs at the leaves
+foreach name $tree(inverted) {
+  tree_invert [$block findInst $name] [expr {[string match *_leaf_* $name] ? $tree(leaf_inverter) : $tree(inverter)}]
+}
 global_connect
-puts "clk tree: [expr {$height + 2}] levels, $tree(count) cells below the centre, inverted levels $shared and the centre"
+puts "clk tree: [expr {$height + 2}] levels, $tree(count) cells below the centre, inverted levels $shared and the centre, [llength $tree(inverted)] cells in inverter pairs"
 
 # ring_clk tree
 # The ring clock's 163 registers sit together at the north edge, and the tree builder serves them.

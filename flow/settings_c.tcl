@@ -15,9 +15,31 @@ set tree(load) 0.25
 # A gate drives as much as a tree buffer. Lower bounds here added a level below many gates,
 # which the balancing could not match (trial tree c4: 3,804 hold buffers against 1,957).
 set tree(gate_load) 0.25
-set tree(leaf_slew) 0.14
+# Inverter pairs under clk itself. On the workload 15.1 of the tree's 16.2 mW were in its ungated
+# part, where 4,990 registers and the 204 gates' clock pins switch every cycle, and 9 mW of that in
+# clkbuf_16 leaves (run 10's sign-off). Its leaves and the level above them are inverters, which
+# drive a pF for 1.0 to 1.2 pJ a cycle against 1.5 to 2.0 for clock buffers (tt Liberty, 120 ps
+# edge), and its leaves serve up to 40 registers. The gated branches, which read 0.5 mW, keep
+# buffers and the smaller leaves above.
+set tree(paired) {clk}
+set tree(leaf_inverter) sky130_fd_sc_hd__clkinv_8
+set tree(pair_leaf_size) 40
+set tree(pair_leaf_load) 0.18
+set tree(pair_fanout) 8
+set tree(pair_pin_cap) 0.02
+set tree(pair_top_pin_cap) 0.038
+# Edge limits at the slow corner, on placement estimates. Sign-off's bar is 150 ps at tt; leaves
+# limited to 0.14 ns here read 0.065 ns at tt in the median and 0.112 ns at most (run 10), and
+# most of them had to be clkbuf_16. At 0.20 the worst clock pin read 0.150 ns at tt (trial c11,
+# run 11), at 0.18 0.130 ns (trial c16).
+set tree(leaf_slew) 0.18
 set tree(slew) 0.4
 set tree(balance_corner) fast
+# Of the sizes that come within 10 ps at the fast corner of a cell's best match to its level,
+# cells under clk itself take the smallest, since they switch every cycle. Gated cells take the
+# best match.
+set tree(size_tolerance) 0.01
+set tree(power_cells) clk_*
 set tree(families) {
   clkbuf {2 4 8 16}
   clkinv {2 4 8 16}
