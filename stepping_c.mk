@@ -75,6 +75,7 @@ equiv-c: $(C_BUILD)/$(DESIGN).v
 
 # macros and power grid against the A stepping's layout
 abstract-check-c: $(C_BUILD)/$(DESIGN).def $(FLOW_BUILD)/$(DESIGN).def
+	@mkdir -p $(C_CHECKS)
 	python3 scripts/abstract_check.py --reference $(FLOW_BUILD)/$(DESIGN).def --layout $(C_BUILD)/$(DESIGN).def \
 	  --report $(C_CHECKS)/abstract.txt
 
