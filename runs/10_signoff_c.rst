@@ -1,7 +1,9 @@
 Run 10: sign-off of the C stepping
 ==================================
 
-The C layout that is handed over: the flow of commit ``9c6f08c``, built with
+Run 11 replaces this layout by a new tree.
+
+The C layout that was handed over here: the flow of commit ``9c6f08c``, built with
 ``make layout-c`` in the work tree, signed off with ``signoff run
 signoff/neckar_ciu_c.toml --record`` from 20:41 to 21:18 UTC on 2026-12-23
 (37 minutes). It is run 09's trial c10 with a tie cell for each spare input.

@@ -23,6 +23,7 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 09_c_clock_tree (c5)   sign-off  +0.463   0        +0.069    not read 3     616,320
 09_c_clock_tree (c7)   sign-off  +0.364   0        +0.077    not read 0     621,670
 10_signoff_c           sign-off  +0.692   0        +0.067    not read 0     621,480
+11_c_power             sign-off  +0.230   0        +0.023    not read 0     618,269
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -34,6 +35,8 @@ that the ECO touched, so no global overflow is counted. Run 08 is release 1.0: o
 signoff`` from a clean checkout, both revisions at the release bars, SIGNOFF PASS on each. Run 09
 holds the trials of the C stepping's clock tree and its first two sign-off runs: c5 failed routing,
 drc, electrical and the power goals, c7 electrical and the power goals. Run 10 is the sign-off of
-the C layout that is handed over, which failed only the two power goals. The C runs' hold figures
+the first C layout, which failed only the two power goals. Run 11 holds the trials of inverter
+pairs and sizing for power in C's tree and the sign-off of the C layout that is handed over now:
+29 checks passed and the two power goals, listed in ``signoff/pending``, read OPEN. The C runs' hold figures
 are at 60 ps of uncertainty, and their global-route overflow was not read. Each run has its record
 in ``NN_name.rst``.
