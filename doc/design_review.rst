@@ -246,7 +246,9 @@ Review of the C stepping's clock plan
 The clock distribution of the C stepping (specification, Clock distribution)
 was read against the requirements and the rest of the specification by a review
 that had no part in it. Run 09 holds the trials that followed and the first sign-off
-runs of C, run 10 the sign-off of the C layout that is handed over.
+runs of C, run 10 the sign-off of the first C layout, and run 11 the tree that
+is handed over now. C-R9 and C-R10 were not raised by the review: they were
+found by measurement in run 11.
 
 .. list-table::
    :header-rows: 1
@@ -271,10 +273,11 @@ runs of C, run 10 the sign-off of the C layout that is handed over.
        about 2.45 ns of the 3.58 ns ``det_ready`` budget for the enable tree.
      - minor
      - None in the tree. Sign-off times the ports with OCV from the mean
-       arrival, and the port registers of C lie 0.378 ns from the mean at ss,
-       0.198 at tt and 0.127 at ff. The ``det_ready`` path meets setup in the
-       sign-off of C.
-     - sign-off of C, checks slack and clocks (run 10)
+       arrival. In run 11 it puts the port registers 0.477 ns from the mean at
+       ss (own clock report: 0.483 at ss, 0.257 at tt, 0.174 at ff; 0.378,
+       0.198 and 0.127 in run 10). The ``det_ready`` path meets setup, at
+       +0.230 ns the worst in the sign-off of C (run 10: +0.692 ns elsewhere).
+     - sign-off of C, checks slack and clocks (runs 10 and 11)
    * - C-R3
      - Nothing bounds hold between neighbours that hang on different branches,
        such as a scan hop from an ungated register into a gated group.
@@ -282,8 +285,9 @@ runs of C, run 10 the sign-off of the C layout that is handed over.
      - Hold is repaired on extracted wires at ff with 60 ps uncertainty and a
        0.02 ns margin, and the hold-buffer count is an own check with the
        bound of 2,000. Early trials missed it (2,523 to 4,360); the C layout
-       has 1,271.
-     - ``make hold-buffers-c`` (runs 09 and 10); sign-off hold at ff (run 10)
+       had 1,271 in run 10 and has 449 in run 11.
+     - ``make hold-buffers-c`` (runs 09 to 11); sign-off hold at ff (runs 10
+       and 11)
    * - C-R4
      - A gate that stands in at a higher level is clocked ahead of its
        registers by 0.8 to 2 ns, which comes off its enable's setup time, and
@@ -299,8 +303,11 @@ runs of C, run 10 the sign-off of the C layout that is handed over.
      - serious
      - Fixed: the edge is a hard limit of the sizing. A cell whose edge is
        over the aim takes the largest size unless a smaller one meets it. A
-       trial with a 0.2 ns aim read 188 ps at tt; with 0.14 ns C reads 132 ps.
-     - clock report at tt (runs 09 and 10); sign-off check clocks (run 10)
+       trial with a 0.2 ns aim read 188 ps at tt; with 0.14 ns C read 132 ps
+       (run 10). Run 11 sets the limit at 0.18 ns at ss (see C-R9), which
+       reads 130 ps.
+     - clock report at tt (runs 09 to 11); sign-off check clocks (runs 10
+       and 11)
    * - C-R6
      - The bank read line leaves out clock OCV and the falling edge through
        the inverter levels, and the macro clock has no bound against the
@@ -310,8 +317,8 @@ runs of C, run 10 the sign-off of the C layout that is handed over.
        report bounds a macro clock pin against its capture registers only. In
        the trials bank a3's port 1 came up to 0.58 ns before its capture
        registers at ss, which adds to the read path's margin. On the C layout
-       the worst pair is 0.359 ns apart.
-     - clock report (runs 09 and 10); sign-off check slack (run 10)
+       the worst pair was 0.359 ns apart in run 10 and is 0.310 ns in run 11.
+     - clock report (runs 09 to 11); sign-off check slack (runs 10 and 11)
    * - C-R7
      - The plan does not state the steps after the tree, nor where the spare
        flops sit with respect to the scan chains.
@@ -328,5 +335,25 @@ runs of C, run 10 the sign-off of the C layout that is handed over.
      - minor
      - The specification now gives 12,240 ``clk`` sinks and B's clock power
        (15.49 mW of 104.20 mW); run 09 gives C's cells by size and their
-       power.
-     - sign-off check power (run 10)
+       power, run 11 the tree's power by part.
+     - sign-off check power (runs 10 and 11)
+   * - C-R9
+     - The 0.14 ns leaf edge limit at ss put ``clkbuf_16`` on nearly every
+       ungated leaf, where ``clkbuf_8`` meets the 150 ps bar at tt by far: 311
+       such leaves took 9.1 mW of the tree's 16.2 mW in run 10.
+     - serious
+     - Fixed: the limit is 0.18 ns at ss, the leaves and the level above them
+       under ``clk`` are inverter pairs, and cells under ``clk`` take the
+       smallest size within 10 ps of their best match. Tree power 12.6 mW.
+       The clock power target is still missed (``signoff/pending``).
+     - sign-off checks power and clocks, clock report at tt (run 11)
+   * - C-R10
+     - A pair of inverters is faster than a gate with its leaf. Where one cell
+       drives both, the sizing cannot slow the pairs, and the ungated
+       registers come early: port registers 0.71 ns from the mean at ss in a
+       trial, against the bound of 0.5.
+     - serious
+     - Fixed: one level above the leaves the pairs are grouped apart from the
+       gates, and those cells are sized to match them: 0.483 ns in the own
+       clock report, 0.477 ns in sign-off.
+     - clock report at ss, trials c14 to c16; sign-off check clocks (run 11)

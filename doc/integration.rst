@@ -73,22 +73,22 @@ The gated configuration registers come last. A later revision could shorten
 the tree, as the README says under weaknesses.
 
 The C stepping has a clock tree of its own (specification, Clock
-distribution). Its ``clk`` sinks arrive about 1.6 ns earlier at ss than in A
+distribution). Its ``clk`` sinks arrive about 1.7 ns earlier at ss than in A
 and B, so the chip's clock must be balanced again when C takes B's place, from
 C's own timing models. The figures below are from the clock report of the C
-layout of run 10 (``make clock-report-c``).
+layout of run 11 (``make clock-report-c``).
 
 .. table:: Clock insertion delay of the C stepping, ns
 
    ============  ==============  ======  =======  =====  =====  =======
    clock         corner          sinks   levels   min    mean   max
    ============  ==============  ======  =======  =====  =====  =======
-   ``clk``       ss_100C_1v60    12,240  7, 8     2.912  3.290  3.647
-   ``clk``       tt_025C_1v80    12,240  7, 8     1.626  1.824  2.036
-   ``clk``       ff_n40C_1v95    12,240  7, 8     1.090  1.217  1.355
-   ``ring_clk``  ss_100C_1v60    163     5        1.587  1.624  1.629
-   ``ring_clk``  tt_025C_1v80    163     5        0.884  0.908  0.914
-   ``ring_clk``  ff_n40C_1v95    163     5        0.598  0.615  0.620
+   ``clk``       ss_100C_1v60    12,240  7, 8     2.694  3.177  3.588
+   ``clk``       tt_025C_1v80    12,240  7, 8     1.507  1.764  1.984
+   ``clk``       ff_n40C_1v95    12,240  7, 8     1.009  1.183  1.317
+   ``ring_clk``  ss_100C_1v60    163     5        1.579  1.614  1.621
+   ``ring_clk``  tt_025C_1v80    163     5        0.880  0.903  0.909
+   ``ring_clk``  ff_n40C_1v95    163     5        0.596  0.612  0.617
    ============  ==============  ======  =======  =====  =====  =======
 
 The only paths between ``clk`` and ``ring_clk`` are inside the block, through
@@ -209,7 +209,7 @@ order) and the project's abstract check (``make abstract-check-c``: macros,
 pins and every shape of the grid against A's layout) hold. Its LEF has A's size, pins and
 pin shapes (only the pins' antenna figures and the obstructions differ), so it
 takes B's place in the chip floorplan unchanged. Its timing models differ:
-the clock arcs are about 1.6 ns shorter at ss, and the chip's clock balance and
+the clock arcs are about 1.7 ns shorter at ss, and the chip's clock balance and
 timing must be redone with C's Liberty and SPEF views. C uses B's constraints
 (1.0 ns transition, 60 ps hold uncertainty).
 

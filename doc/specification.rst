@@ -748,11 +748,13 @@ Trunk and levels
 north of the pin drives one centre cell in the channel, placed at the centre of
 the cells that it drives, about 1.1 mm north of the pin. Below the centre the
 tree is built from the sinks up. The sinks are split by the longer side of
-their spread until each group has at most 30 sinks and an estimated load of
-0.08 pF, and each group gets a ``clkbuf_8`` at its centre. The same split, with
-at most 10 loads and 0.25 pF, then groups those buffers level by level until
-the centre cell can drive what is left. Every register therefore sits the same
-number of cells below the port, seven on the first routed trees.
+their spread until each group fits a leaf, and each group gets a cell at its
+centre. A leaf under ``clk`` itself, whose registers switch every cycle, takes
+at most 40 sinks and an estimated load of 0.18 pF; a leaf below a clock gate at
+most 30 sinks and 0.08 pF. The same split, with at most 10 loads and 0.25 pF,
+then groups those cells level by level until the centre cell can drive what is
+left. Every register therefore sits the same number of cells below the port,
+seven or eight on the routed trees.
 
 Clock gates
 -----------
@@ -770,18 +772,44 @@ Inverters and sizing
 At ss a ``clkinv_16`` stage takes 0.2 to 0.3 ns against 0.4 to 0.5 ns for a
 ``clkbuf_16``. The levels above every gate are shared by all sinks, so the
 centre cell and an odd number of those levels are built from inverters and
-every sink still sees a rising edge. Each tree cell is then sized, top level
-first, to bring the mean latency of a few sinks below it at the fast corner,
-where hold is repaired, closest to the median of its level. Early branches get
-smaller cells.
+every sink still sees a rising edge.
+
+Under ``clk`` itself the leaves and the level above them are inverter pairs
+(``clkinv_8`` leaves below ``clkinv_16`` cells before sizing), since an inverter
+drives a pF for 1.0 to 1.2 pJ a cycle against 1.5 to 2.0 pJ for a clock buffer
+(typical Liberty, 120 ps edge, the driver's input pin included). A gate that
+drives its registers directly stands at the leaves' height but keeps a buffer
+above it, so the pairs are grouped apart from the gates at that level, and
+again one level up: a pair is faster than a gate with its leaf, and only cells
+that drive pairs alone can be sized to match them. The gated branches keep
+buffers, since on the workload they take about 0.6 mW of the tree's power.
+
+Each tree cell is then sized, top level first, to bring the mean latency of a
+few sinks below it at the fast corner, where hold is repaired, closest to the
+median of its level. A cell under ``clk`` itself takes the smallest size that
+comes within 10 ps of its best match, since it switches every cycle; a gated
+cell takes its best match.
 
 Edge rate
 ---------
 
-Sign-off holds register clock pins to 150 ps at the typical corner, where edges
-are about 0.6 times as slow as at ss, and extraction adds about half to the
-placement estimate on a leaf net. The sizing therefore keeps a leaf's output
-edge at 0.14 ns at ss on placement estimates, and the trunk's at 0.4 ns.
+Sign-off holds register clock pins to 150 ps at the typical corner. The flow
+times the slow and the fast corner only, so the sizing keeps a leaf's output
+edge at 0.18 ns at ss on placement estimates, and the trunk's at 0.4 ns. The
+first C tree kept leaves at 0.14 ns: its clock pins read 0.065 ns at tt in the
+median and 0.112 ns at most, and most leaves had to be ``clkbuf_16``. With
+0.20 ns the worst clock pin read 0.150 ns at tt, with 0.18 ns 0.130 ns (run 11).
+
+Power
+-----
+
+On the workload nearly all of the clock power is in the part under ``clk``
+itself: 4,990 registers and the clock pins of the 204 gates switch every cycle,
+while most gates are open for a small share of the cycles and their branches
+take about 0.6 mW. The floor of that part is its switched capacitance: about
+9 pF of register clock pins and 8 pF of leaf wire switch at 90 MHz, which alone
+comes to 4.9 mW, before the leaf drivers, the levels above them and the gates'
+own clock power. Run 11 gives the split.
 
 What is balanced
 ----------------
