@@ -24,6 +24,8 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 09_c_clock_tree (c7)   sign-off  +0.364   0        +0.077    not read 0     621,670
 10_signoff_c           sign-off  +0.692   0        +0.067    not read 0     621,480
 11_c_power             sign-off  +0.230   0        +0.023    not read 0     618,269
+12_clean_checkout (A)  sign-off  +0.643   0        +0.147    not read 0     606,828
+12_clean_checkout (B)  sign-off  +0.643   0        +0.118    not read 0     606,961
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -37,6 +39,9 @@ holds the trials of the C stepping's clock tree and its first two sign-off runs:
 drc, electrical and the power goals, c7 electrical and the power goals. Run 10 is the sign-off of
 the first C layout, which failed only the two power goals. Run 11 holds the trials of inverter
 pairs and sizing for power in C's tree and the sign-off of the C layout that is handed over now:
-29 checks passed and the two power goals, listed in ``signoff/pending``, read OPEN. The C runs' hold figures
+29 checks passed and the two power goals, listed in ``signoff/pending``, read OPEN. Run 12 is
+``make signoff`` from a clean checkout of the run 11 flow: A and B SIGNOFF PASS at the release
+bars with release 1.0's figures, and C's layout the same as run 11's; it was stopped at the start
+of C's sign-off, which could not end within the session. The C runs' hold figures
 are at 60 ps of uncertainty, and their global-route overflow was not read. Each run has its record
 in ``NN_name.rst``.

@@ -28,7 +28,10 @@ pins, macros and power grid), built by `make layout-c`. It is not signed off: it
 (run 11, flow of commit `97a7bf6`, built in an empty build folder) passed every check but its two
 power goals, which read OPEN since they stand in `signoff/pending`, and its clk insertion delay
 misses its own bound. Release 1.1 is therefore not declared: at the release bars C's sign-off
-fails, and so does `make signoff`, which takes in C. Release 1.0 of A and B stands as above. The
+fails, and so does `make signoff`, which takes in C. `make signoff` from a clean checkout of commit
+`eddea14` (run 12) signed off A and B again at the release bars, SIGNOFF PASS with release 1.0's
+figures, and rebuilt C's layout byte for byte as in run 11; it was stopped at the start of C's
+sign-off, which could not end within the session. Release 1.0 of A and B stands as above. The
 picture of the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
 
 ## Targets and results
