@@ -9,7 +9,7 @@ C_COMMON := $(FLOW_COMMON) flow/settings_c.tcl
 C_ENV := FLOW_SDC=$(abspath $(C_FUNC_SDC)) FLOW_START=$(abspath $(C_START)) \
   FLOW_STEPPING_SETTINGS=$(abspath flow/settings_c.tcl)
 
-STAGE_INPUTS_C_5_cts := flow/cts_c.tcl flow/clock_tree.tcl flow/spare_cells.tcl $(C_COMMON) $(C_SDC_FILES) \
+STAGE_INPUTS_C_5_cts := flow/cts_c.tcl flow/clock_tree.tcl flow/spare_cells.tcl $(LAYOUT_HOOKS) $(C_COMMON) $(C_SDC_FILES) \
   $(MACRO_LIBS) $(MACRO_LEFS) $(C_START)
 STAGE_INPUTS_C_6_route := flow/route.tcl flow/antenna_check.tcl $(LAYOUT_HOOKS) $(C_COMMON) $(C_SDC_FILES) $(C_BUILD)/5_cts.odb
 STAGE_INPUTS_C_7_finish := flow/finish.tcl $(C_COMMON) $(C_BUILD)/6_route.odb

@@ -13,14 +13,15 @@ proc tree_center {items} {
 }
 
 # Load of a group in pF: its pins, and a star of wires from its centre scaled to a Steiner tree
-proc tree_load {items} {
+proc tree_load {items {share ""}} {
+  if {$share eq ""} { set share $::tree(steiner_share) }
   lassign [tree_center $items] center_x center_y
   set length 0.0
   foreach item $items {
     set length [expr {$length + abs([lindex $item 0] - $center_x) + abs([lindex $item 1] - $center_y)}]
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {[llength $items] * $::tree(pin_cap) + $length / $dbu * $::tree(steiner_share) * $::tree(wire_cap)}]
+  return [expr {[llength $items] * $::tree(pin_cap) + $length / $dbu * $share * $::tree(wire_cap)}]
 }
 
 proc tree_extent {items axis} {
@@ -58,8 +59,12 @@ proc tree_cell {name master x y input_pin output_pin} {
 
 # Drives each group from a new buffer at its centre and returns the buffers' inputs as items.
 proc tree_level {items size limit master prefix} {
+  return [tree_drive [tree_split $items $size $limit] $master $prefix]
+}
+
+proc tree_drive {groups master prefix} {
   set inputs {}
-  foreach group [tree_split $items $size $limit] {
+  foreach group $groups {
     lassign [tree_center $group] x y
     lassign [tree_cell ${prefix}_[incr ::tree(count)] $master $x $y A X] input net
     foreach item $group { [lindex $item 2] connect $net }
@@ -85,7 +90,10 @@ proc tree_build {net prefix final_load} {
     set height 0
     if {[string match *lclkp* [[$inst getMaster] getName]]} {
       set gate_prefix [string map {\\ "" . _ [ _ ] _} [$inst getName]]
-      set height [expr {[lindex [tree_build [[$inst findITerm GCLK] getNet] $gate_prefix $::tree(gate_load)] 0] + 1}]
+      set gate_net [[$inst findITerm GCLK] getNet]
+      lassign [tree_build $gate_net $gate_prefix $::tree(gate_load)] sub_height sub_items
+      set height [expr {$sub_height + 1}]
+      tree_gate_driver $inst $gate_net $gate_prefix $sub_items
       dict set ::tree(gate_height) [$inst getName] $height
     }
     $iterm disconnect
@@ -105,6 +113,15 @@ proc tree_build {net prefix final_load} {
     if {$height >= $top && [llength $items] <= $size && [tree_load $items] <= min($limit, $final_load)} { break }
     if {$height >= $top && [llength [tree_split $items $size $limit]] == [llength $items]} { break }
     set master [expr {$height ? $::tree(buffer) : $::tree(leaf_buffer)}]
+    if {$height == 0 && $prefix in $::tree(paired)} {
+      # The paired leaves are grouped on the clock pin load of their registers.
+      set pin_cap $::tree(pin_cap)
+      set ::tree(pin_cap) $::tree(pair_sink_pin_cap)
+      set groups [tree_pull [tree_split $items $size $limit] $::tree(pair_pull)]
+      set items [tree_drive $groups $master ${prefix}_leaf]
+      set ::tree(pin_cap) $pin_cap
+      continue
+    }
     if {$height in {1 2} && $prefix in $::tree(paired)} {
       set items [tree_pairs $items $size $limit $master $prefix $height]
       continue
@@ -113,6 +130,48 @@ proc tree_build {net prefix final_load} {
   }
   foreach item $items { [lindex $item 2] connect $net }
   return [list $height $items]
+}
+
+# A clock gate drives about as much as a two-fold buffer. Where the items under a gate, with their
+# wire taken as a whole star, load it more than tree(gate_drive_load), a buffer beside the gate
+# drives them, as a cell of the tree, so that balancing sizes it and counts its delay. The gate
+# keeps its height.
+proc tree_gate_driver {gate net prefix items} {
+  if {[tree_load $items 1.0] <= $::tree(gate_drive_load)} { return }
+  foreach item $items { [lindex $item 2] disconnect }
+  set box [$gate getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [tree_cell ${prefix}_driver $::tree(buffer) $x $y A X] input driven
+  foreach item $items { [lindex $item 2] connect $driven }
+  $input connect $net
+}
+
+# Moves each register of a group the share pull of its way towards the group's centre, where its
+# leaf will stand, since the leaf's wire switches every cycle and the register's data wires far
+# less often. Legalization follows later. Returns the groups with the moved clock pins.
+proc tree_pull {groups pull} {
+  if {$pull <= 0} { return $groups }
+  set moved {}
+  foreach group $groups {
+    lassign [tree_center $group] center_x center_y
+    set items {}
+    foreach item $group {
+      lassign $item x y iterm
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        lappend items $item
+        continue
+      }
+      set dx [expr {int($pull * ($center_x - $x))}]
+      set dy [expr {int($pull * ($center_y - $y))}]
+      lassign [$inst getLocation] inst_x inst_y
+      $inst setLocation [expr {$inst_x + $dx}] [expr {$inst_y + $dy}]
+      lappend items [list [expr {$x + $dx}] [expr {$y + $dy}] $iterm]
+    }
+    lappend moved $items
+  }
+  return $moved
 }
 
 # Inverter pairs: under a net named in tree(paired), the leaves are grouped apart from the gates
@@ -244,13 +303,41 @@ proc tree_balance {} {
     dict lappend by_height $height [list $inst $sinks]
   }
   set changed 0
+  # With tree(pair_leaf_sizing) smallest, each paired leaf first takes the smallest inverter whose
+  # edge is fast enough, and the levels above are then sized to match what that gives.
+  if {$::tree(pair_leaf_sizing) eq "smallest" && [dict exists $by_height 1]} {
+    set kept {}
+    foreach cell [dict get $by_height 1] {
+      set inst [lindex $cell 0]
+      if {[lsearch $::tree(inverted) [$inst getName]] < 0} {
+        lappend kept $cell
+        continue
+      }
+      set start [[$inst getMaster] getName]
+      set output [get_pins "[$inst getName]/[[[tree_output $inst] getMTerm] getName]"]
+      set best [lindex [tree_family $start] end]
+      foreach master [tree_family $start] {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        if {[get_property $output slew_max] <= $::tree(pair_leaf_slew)} {
+          set best $master
+          break
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $start} { incr changed }
+    }
+    dict set by_height 1 $kept
+  }
   foreach height [lsort -integer -decreasing [dict keys $by_height]] {
     set cells [dict get $by_height $height]
+    if {![llength $cells]} { continue }
     set latencies [lsort -real [lmap cell $cells {tree_latency [lindex $cell 1]}]]
     set target [lindex $latencies [expr {[llength $latencies] / 2}]]
-    set slew_limit [expr {$height == 1 ? $::tree(leaf_slew) : $::tree(slew)}]
     foreach cell $cells {
       lassign $cell inst sinks
+      set slew_limit [expr {$height == 1 ? $::tree(leaf_slew) : $::tree(slew)}]
+      set paired_leaf [expr {$height == 1 && [lsearch $::tree(inverted) [$inst getName]] >= 0}]
+      if {$paired_leaf} { set slew_limit $::tree(pair_leaf_slew) }
       set start [[$inst getMaster] getName]
       set output [get_pins "[$inst getName]/[[[tree_output $inst] getMTerm] getName]"]
       # Of the sizes whose edge is fast enough, a cell takes the smallest that comes within

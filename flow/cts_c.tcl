@@ -16,6 +16,27 @@ source [file join [file dirname [info script]] spare_cells.tcl]
 
 set block [ord::get_db_block]
 
+# Nets of the test enables, from their ports through buffers and inverters
+proc enable_tree_nets {ports} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue [lmap port $ports {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $found [$net getName]]} { continue }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![regexp {__(buf|inv|clkbuf|clkinv|bufinv|bufbuf)_[0-9]+$} [[$inst getMaster] getName]]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+
 # clock gates
 # Each gate moves to the centre of the clock pins that it drives and takes the strongest size,
 # since it drives a subtree, its registers or a macro's clock pin directly.
@@ -78,21 +99,38 @@ set_max_transition $cts(leaf_transition) -clock_path [all_clocks]
 clock_tree_synthesis -clk_nets $scan(ring_clock) -root_buf $cts(root_buffer) -buf_list $cts(buffers)
 detailed_placement
 
-# balancing
+# test enables and gate outputs
+# The constraints hold scan_en and test_mode constant in both modes, so the timer sees no edge on
+# their nets and repair leaves them, while sign-off still checks their slew. The gates' moves
+# stretched those nets, which are repaired here without the case analysis. A gate drives less than
+# a tree buffer of the same size, so its output nets are repaired here too, ahead of balancing,
+# which then sees the buffers that this adds. The other nets keep the repairs of placement and
+# routing, whose margin is the A stepping's.
 set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+set repaired_nets [enable_tree_nets {scan_en test_mode}]
+foreach gate [dict keys $tree(gate_height)] {
+  dict set repaired_nets [[[$block findInst $gate] findITerm GCLK] getNet] getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $repaired_nets [$net getName]] || [$net isDoNotTouch]} { continue }
+  $net setDoNotTouch true
+  lappend held_nets $net
+}
+puts "test enables and gate outputs: [dict size $repaired_nets] nets repaired"
+repair_design -slew_margin $cts(enable_slew_margin) -cap_margin $place(cap_margin)
+foreach net $held_nets { $net setDoNotTouch false }
+detailed_placement
+
+# balancing
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 tree_balance
-detailed_placement
-
-# test enables
-# The constraints hold scan_en and test_mode constant in both modes, so the timer sees no edge on
-# their nets and repair leaves them, while sign-off still checks their slew. The gates' moves
-# stretched those nets, which are repaired here without the case analysis.
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
-repair_design -slew_margin $place(slew_margin) -cap_margin $place(cap_margin)
 detailed_placement
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is read again.
@@ -100,7 +138,13 @@ read_sdc $sdc_file
 set_max_transition $cts(max_transition) -clock_path [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -setup_margin $cts(setup_margin)
+# Setup repair against the built tree. The layout tool's own step, where it has one, changes the
+# cells of failing paths alone; this one may size any cell for slack.
+if {[info exists ::env(FLOW_HOOKS)] && [file exists [file join $::env(FLOW_HOOKS) cts_setup_repair.tcl]]} {
+  run_hook cts_setup_repair
+} else {
+  repair_timing -setup -setup_margin $cts(setup_margin)
+}
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
 check_placement -verbose

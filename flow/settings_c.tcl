@@ -12,22 +12,44 @@ set tree(leaf_size) 30
 set tree(leaf_load) 0.08
 set tree(fanout) 10
 set tree(load) 0.25
-# A gate drives as much as a tree buffer. Lower bounds here added a level below many gates,
-# which the balancing could not match (trial tree c4: 3,804 hold buffers against 1,957).
+# The tree below a gate is built as below a tree buffer. Lower bounds here added a level below
+# many gates, which the balancing could not match (trial tree c4: 3,804 hold buffers against
+# 1,957).
 set tree(gate_load) 0.25
+# A gate drives about as much as a two-fold buffer: sdlclkp_4 gives a 0.41 ns edge into 0.087 pF
+# at ss. Where a gate's items, their wire taken as a whole star, load it with more than 0.08 pF, a
+# buffer of the tree stands beside it. Without one, the repair after the tree put a clkbuf_16
+# behind 186 of the 204 gates, unseen by the balancing (run 11).
+set tree(gate_drive_load) 0.08
+# Counting that buffer as a level of its own, so that the gate stands one level higher, or
+# lifting the gates of macros by one level, left macro clock pins 0.5 to 1.0 ns from their
+# capture registers (trials t19 and t21 of run 13).
 # Inverter pairs under clk itself. On the workload 15.1 of the tree's 16.2 mW were in its ungated
 # part, where 4,990 registers and the 204 gates' clock pins switch every cycle, and 9 mW of that in
 # clkbuf_16 leaves (run 10's sign-off). Its leaves and the level above them are inverters, which
 # drive a pF for 1.0 to 1.2 pJ a cycle against 1.5 to 2.0 for clock buffers (tt Liberty, 120 ps
-# edge), and its leaves serve up to 40 registers. The gated branches, which read 0.5 mW, keep
-# buffers and the smaller leaves above.
+# edge). The gated branches, which read 0.5 mW, keep buffers and the smaller leaves above.
 set tree(paired) {clk}
 set tree(leaf_inverter) sky130_fd_sc_hd__clkinv_8
-set tree(pair_leaf_size) 40
-set tree(pair_leaf_load) 0.18
+# A paired leaf is grouped on its registers' clock pins (1.78 fF in the Liberty) and takes up to
+# 64 registers and an estimated 0.22 pF before they are drawn in (below). In run 11 the leaves,
+# grouped on 3 fF a pin and 0.18 pF, served 20 registers in the median and drove 57 fF each.
+set tree(pair_leaf_size) 64
+set tree(pair_leaf_load) 0.22
 set tree(pair_fanout) 8
 set tree(pair_pin_cap) 0.02
 set tree(pair_top_pin_cap) 0.038
+set tree(pair_sink_pin_cap) 0.0018
+# Each paired leaf takes the smallest inverter whose edge at ss is 0.20 ns at most, and the levels
+# above are sized to match. In run 11 the paired leaves read 0.088 ns at tt in the median and
+# 0.122 ns at most, the worst clock pin (134 ps) being a gated one.
+set tree(pair_leaf_slew) 0.20
+set tree(pair_leaf_sizing) smallest
+# The registers of each paired leaf are drawn half their way towards its centre before they are
+# legalized. The leaf wire switches every cycle and a register's data wires a small share of the
+# cycles: in the trials of run 13 a pull of 0.5 took 1.1 mW off the clock tree for 0.6 mW more in
+# registers and logic, and 0.65 gained no more.
+set tree(pair_pull) 0.5
 # Edge limits at the slow corner, on placement estimates. Sign-off's bar is 150 ps at tt; leaves
 # limited to 0.14 ns here read 0.065 ns at tt in the median and 0.112 ns at most (run 10), and
 # most of them had to be clkbuf_16. At 0.20 the worst clock pin read 0.150 ns at tt (trial c11,
@@ -76,7 +98,14 @@ set cts(hold_margin) -0.01
 set route(hold_margin) -0.01
 set route(extracted_hold_margin) 0.02
 
+# setup repair on the built tree
+# Sizing every cell for slack, the repair upsized 5,514 cells on paths that met (run 11). The
+# layout tool's step changes the cells of failing paths alone, with 0.1 ns in hand for the
+# estimates of global routing.
+set cts(setup_margin) 0.1
+
 # repair
 # The first C sign-off read nine scan enable pins at 1.003 ns against the 1.0 ns limit, so the
-# repairs on routed wires keep a wider slew margin than the A stepping's.
-set place(slew_margin) 30
+# repair of the test enable nets on the built tree keeps a wider slew margin. The other nets keep
+# the A stepping's margin: with 30 everywhere, the repairs added 928 buffers at the tree stage.
+set cts(enable_slew_margin) 30
