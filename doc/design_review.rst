@@ -246,9 +246,10 @@ Review of the C stepping's clock plan
 The clock distribution of the C stepping (specification, Clock distribution)
 was read against the requirements and the rest of the specification by a review
 that had no part in it. Run 09 holds the trials that followed and the first sign-off
-runs of C, run 10 the sign-off of the first C layout, and run 11 the tree that
-is handed over now. C-R9 and C-R10 were not raised by the review: they were
-found by measurement in run 11.
+runs of C, run 10 the sign-off of the first C layout, run 11 the tree with
+inverter pairs, and run 13 the tree that is handed over now. C-R9 and C-R10
+were not raised by the review: they were found by measurement in run 11, and
+C-R11 to C-R14 in run 13.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +278,9 @@ found by measurement in run 11.
        ss (own clock report: 0.483 at ss, 0.257 at tt, 0.174 at ff; 0.378,
        0.198 and 0.127 in run 10). The ``det_ready`` path meets setup, at
        +0.230 ns the worst in the sign-off of C (run 10: +0.692 ns elsewhere).
-     - sign-off of C, checks slack and clocks (runs 10 and 11)
+       In run 13 the port registers lie 0.358 ns from the mean at ss and the
+       worst setup slack, again from ``det_ready``, is +0.438 ns.
+     - sign-off of C, checks slack and clocks (runs 10, 11 and 13)
    * - C-R3
      - Nothing bounds hold between neighbours that hang on different branches,
        such as a scan hop from an ungated register into a gated group.
@@ -285,9 +288,9 @@ found by measurement in run 11.
      - Hold is repaired on extracted wires at ff with 60 ps uncertainty and a
        0.02 ns margin, and the hold-buffer count is an own check with the
        bound of 2,000. Early trials missed it (2,523 to 4,360); the C layout
-       had 1,271 in run 10 and has 449 in run 11.
-     - ``make hold-buffers-c`` (runs 09 to 11); sign-off hold at ff (runs 10
-       and 11)
+       had 1,271 in run 10, 449 in run 11 and has 1,077 in run 13.
+     - ``make hold-buffers-c`` (runs 09 to 13); sign-off hold at ff (runs 10,
+       11 and 13)
    * - C-R4
      - A gate that stands in at a higher level is clocked ahead of its
        registers by 0.8 to 2 ns, which comes off its enable's setup time, and
@@ -305,9 +308,10 @@ found by measurement in run 11.
        over the aim takes the largest size unless a smaller one meets it. A
        trial with a 0.2 ns aim read 188 ps at tt; with 0.14 ns C read 132 ps
        (run 10). Run 11 sets the limit at 0.18 ns at ss (see C-R9), which
-       reads 130 ps.
-     - clock report at tt (runs 09 to 11); sign-off check clocks (runs 10
-       and 11)
+       reads 130 ps. Run 13 lets the leaves under ``clk`` itself take 0.20 ns
+       and reads 138.6 ps in sign-off.
+     - clock report at tt (runs 09 to 13); sign-off check clocks (runs 10,
+       11 and 13)
    * - C-R6
      - The bank read line leaves out clock OCV and the falling edge through
        the inverter levels, and the macro clock has no bound against the
@@ -317,8 +321,9 @@ found by measurement in run 11.
        report bounds a macro clock pin against its capture registers only. In
        the trials bank a3's port 1 came up to 0.58 ns before its capture
        registers at ss, which adds to the read path's margin. On the C layout
-       the worst pair was 0.359 ns apart in run 10 and is 0.310 ns in run 11.
-     - clock report (runs 09 to 11); sign-off check slack (runs 10 and 11)
+       the worst pair was 0.359 ns apart in run 10 and 0.310 ns in run 11; in
+       run 13 the bound is missed the other way (C-R14).
+     - clock report (runs 09 to 13); sign-off check slack (runs 10, 11 and 13)
    * - C-R7
      - The plan does not state the steps after the tree, nor where the spare
        flops sit with respect to the scan chains.
@@ -344,9 +349,11 @@ found by measurement in run 11.
      - serious
      - Fixed: the limit is 0.18 ns at ss, the leaves and the level above them
        under ``clk`` are inverter pairs, and cells under ``clk`` take the
-       smallest size within 10 ps of their best match. Tree power 12.6 mW.
-       The clock power target is still missed (``signoff/pending``).
-     - sign-off checks power and clocks, clock report at tt (run 11)
+       smallest size within 10 ps of their best match. Tree power 12.6 mW,
+       and the target was still missed. Run 13 meets it (10.54 mW): larger
+       leaves on the real pin load, each with the smallest inverter that keeps
+       the edge, and the registers drawn to them.
+     - sign-off checks power and clocks, clock report at tt (runs 11 and 13)
    * - C-R10
      - A pair of inverters is faster than a gate with its leaf. Where one cell
        drives both, the sizing cannot slow the pairs, and the ungated
@@ -357,3 +364,44 @@ found by measurement in run 11.
        gates, and those cells are sized to match them: 0.483 ns in the own
        clock report, 0.477 ns in sign-off.
      - clock report at ss, trials c14 to c16; sign-off check clocks (run 11)
+   * - C-R11
+     - The repair after the tree put a ``clkbuf_16`` behind 186 of the 204
+       clock gates after the balancing, which never counted them: each gated
+       branch came about 0.35 ns later than balanced. A gate drives about as
+       much as a two-fold buffer, while its subtree was built for 0.25 pF.
+     - serious
+     - Fixed: where a gate's cells, their wire taken as a whole star, would
+       load it with more than 0.08 pF, a tree buffer stands beside it, which
+       the balancing sizes and counts (120 gates). The repair at the tree
+       stage no longer touches clock nets.
+     - clock report at ss, trials t12 to t16 and sign-off check clocks (run 13)
+   * - C-R12
+     - The repairs at the tree stage cost power where nothing failed: every
+       net repaired with a 30% slew margin (928 buffers) and all cells sized
+       together for setup slack (5,514 upsized on paths that met, run 11).
+     - minor
+     - Fixed: that repair touches only the test enable and gate output nets,
+       and the setup repair there only the cells of failing paths. The repair
+       on global routes, which A shares, still sizes all cells (1,196 upsized
+       in run 13).
+     - power estimate of trials t4 to t9; sign-off check power (run 13)
+   * - C-R13
+     - Drawing the registers towards their leaf lengthens their data wires and
+       moves cells that timing and hold were repaired for.
+     - minor
+     - Taken knowingly: half the way took 1.1 mW off the tree for 0.6 mW in
+       registers and logic (trials t10, t14). Timing is repaired after the
+       move, and sign-off times the result; hold buffers rose from 449 to
+       1,077, within the bound of 2,000.
+     - sign-off checks slack and power, ``make hold-buffers-c`` (run 13)
+   * - C-R14
+     - Macro clock pins and their capture registers are balanced only through
+       the medians of their levels, so one can drift from the other.
+     - serious
+     - Not fixed. In run 13 bank b3's read port is clocked 0.603 ns after its
+       capture registers at ss (a3: 0.505), against the own bound of 0.5; at
+       tt 0.319 and at ff 0.192 ns. It comes off the read path's margin, which
+       sign-off's setup check covers. Lifting the macros' gates one level
+       turned it round (0.695 ns the other way), and balancing on both corners
+       did not help (trials t21, t22). Listed in ``signoff/pending``.
+     - clock report at ss (run 13)

@@ -76,19 +76,19 @@ The C stepping has a clock tree of its own (specification, Clock
 distribution). Its ``clk`` sinks arrive about 1.7 ns earlier at ss than in A
 and B, so the chip's clock must be balanced again when C takes B's place, from
 C's own timing models. The figures below are from the clock report of the C
-layout of run 11 (``make clock-report-c``).
+layout of run 13 (``make clock-report-c``).
 
 .. table:: Clock insertion delay of the C stepping, ns
 
    ============  ==============  ======  =======  =====  =====  =======
    clock         corner          sinks   levels   min    mean   max
    ============  ==============  ======  =======  =====  =====  =======
-   ``clk``       ss_100C_1v60    12,240  7, 8     2.694  3.177  3.588
-   ``clk``       tt_025C_1v80    12,240  7, 8     1.507  1.764  1.984
-   ``clk``       ff_n40C_1v95    12,240  7, 8     1.009  1.183  1.317
-   ``ring_clk``  ss_100C_1v60    163     5        1.579  1.614  1.621
-   ``ring_clk``  tt_025C_1v80    163     5        0.880  0.903  0.909
-   ``ring_clk``  ff_n40C_1v95    163     5        0.596  0.612  0.617
+   ``clk``       ss_100C_1v60    12,240  7, 8     2.880  3.236  3.741
+   ``clk``       tt_025C_1v80    12,240  7, 8     1.602  1.796  2.062
+   ``clk``       ff_n40C_1v95    12,240  7, 8     1.072  1.202  1.369
+   ``ring_clk``  ss_100C_1v60    163     5        1.576  1.621  1.632
+   ``ring_clk``  tt_025C_1v80    163     5        0.880  0.907  0.916
+   ``ring_clk``  ff_n40C_1v95    163     5        0.594  0.615  0.622
    ============  ==============  ======  =======  =====  =====  =======
 
 The only paths between ``clk`` and ``ring_clk`` are inside the block, through

@@ -750,11 +750,23 @@ the cells that it drives, about 1.1 mm north of the pin. Below the centre the
 tree is built from the sinks up. The sinks are split by the longer side of
 their spread until each group fits a leaf, and each group gets a cell at its
 centre. A leaf under ``clk`` itself, whose registers switch every cycle, takes
-at most 40 sinks and an estimated load of 0.18 pF; a leaf below a clock gate at
-most 30 sinks and 0.08 pF. The same split, with at most 10 loads and 0.25 pF,
-then groups those cells level by level until the centre cell can drive what is
-left. Every register therefore sits the same number of cells below the port,
+at most 64 registers and an estimated load of 0.22 pF, counted on the
+registers' clock pins (1.78 fF in the Liberty) before they are drawn in (below);
+a leaf below a clock gate takes at most 30 sinks and 0.08 pF, counted on 3 fF a
+pin. The same split, with at most 10 loads and 0.25 pF, then groups those cells
+level by level until the centre cell can drive what is left. Every register therefore sits the same number of cells below the port,
 seven or eight on the routed trees.
+
+Registers drawn to their leaf
+-----------------------------
+
+The registers of each leaf under ``clk`` itself are moved half their way
+towards the leaf's centre, where its inverter stands, and are then legalized
+with the rest, which moved cells 2.9 um on average and 195 um at most. The leaf
+wire switches twice a cycle, while a register's data wires switch a small share
+of the cycles. In the trials of run 13 this took about 1.1 mW off the clock
+tree for about 0.6 mW more in registers and logic; two thirds of the way gained
+no more.
 
 Clock gates
 -----------
@@ -765,6 +777,17 @@ drives, the 18 macro port gates to their macro's clock pin, and takes the
 in for a tree buffer at the level that its own subtree reaches, so a gated
 register has as many cells above it as an ungated one. The gate is slower than
 the buffer that it replaces, and the sizing below makes up most of that.
+
+A gate drives about as much as a two-fold buffer: ``sdlclkp_4`` gives a
+0.41 ns edge into 0.087 pF at ss. Where the cells below a gate, their wire
+taken as a whole star, would load it with more than 0.08 pF, a tree buffer
+stands beside the gate and drives them, and the gate keeps its level. The
+balancing sizes that buffer and counts its delay. In run 11 the repair after
+the tree put a ``clkbuf_16`` behind 186 of the 204 gates after the balancing,
+where it could not be counted. Counting the buffer as a level of its own, so
+that the gate stands one level higher, or lifting the macros' gates by one
+level, left macro clock pins 0.5 to 1.0 ns from their capture registers (run
+13, trials t19 and t21).
 
 Inverters and sizing
 --------------------
@@ -784,8 +807,9 @@ again one level up: a pair is faster than a gate with its leaf, and only cells
 that drive pairs alone can be sized to match them. The gated branches keep
 buffers, since on the workload they take about 0.6 mW of the tree's power.
 
-Each tree cell is then sized, top level first, to bring the mean latency of a
-few sinks below it at the fast corner, where hold is repaired, closest to the
+Each leaf under ``clk`` itself takes the smallest inverter whose output edge
+at ss is 0.20 ns at most. Every other tree cell is then sized, top level first,
+to bring the mean latency of a few sinks below it at the fast corner, where hold is repaired, closest to the
 median of its level. A cell under ``clk`` itself takes the smallest size that
 comes within 10 ps of its best match, since it switches every cycle; a gated
 cell takes its best match.
@@ -795,10 +819,12 @@ Edge rate
 
 Sign-off holds register clock pins to 150 ps at the typical corner. The flow
 times the slow and the fast corner only, so the sizing keeps a leaf's output
-edge at 0.18 ns at ss on placement estimates, and the trunk's at 0.4 ns. The
-first C tree kept leaves at 0.14 ns: its clock pins read 0.065 ns at tt in the
+edge at 0.18 ns at ss on placement estimates (0.20 ns for the leaves under
+``clk`` itself, whose worst pins read 0.122 ns at tt in run 11), and the
+trunk's at 0.4 ns. The first C tree kept leaves at 0.14 ns: its clock pins read 0.065 ns at tt in the
 median and 0.112 ns at most, and most leaves had to be ``clkbuf_16``. With
 0.20 ns the worst clock pin read 0.150 ns at tt, with 0.18 ns 0.130 ns (run 11).
+Run 13 reads 138.6 ps in sign-off.
 
 Power
 -----
@@ -806,10 +832,13 @@ Power
 On the workload nearly all of the clock power is in the part under ``clk``
 itself: 4,990 registers and the clock pins of the 204 gates switch every cycle,
 while most gates are open for a small share of the cycles and their branches
-take about 0.6 mW. The floor of that part is its switched capacitance: about
-9 pF of register clock pins and 8 pF of leaf wire switch at 90 MHz, which alone
-comes to 4.9 mW, before the leaf drivers, the levels above them and the gates'
-own clock power. Run 11 gives the split.
+take about 0.6 mW. The floor of that part is its register clock pins, about
+9 pF that switch at 90 MHz, 2.6 mW, and the gates' own clock power, about
+0.5 mW. In run 11 the leaf wire added 7.3 pF, the leaves' input pins 5.5 pF
+and the tree 12.75 mW in all. Drawing the registers to their leaves, larger
+leaves and the smallest inverter that keeps the edge brought the leaves and
+the cells above them from 9.1 to 6.7 mW, and the tree to 10.54 mW (run 13,
+which gives the split).
 
 What is balanced
 ----------------
@@ -864,7 +893,20 @@ Test enables
 The constraints hold ``scan_en`` and ``test_mode`` constant in both modes, so the
 timer sees no edge on their nets, while sign-off checks their slew. Moving the
 clock gates stretches the nets to their test enable pins, so the
-tree stage repairs those nets without the case analysis.
+tree stage repairs those nets and the gates' output nets without the case
+analysis, with a 30% slew margin, ahead of the balancing. Every other net is
+held while it does, and keeps
+the repairs of placement and routing at the A stepping's 20%: run 11 repaired
+all nets at 30% there and added 928 buffers.
+
+Timing repair on the tree
+-------------------------
+
+The setup repair after the tree changes the cells of failing paths alone, with
+0.1 ns in hand for the estimates of global routing. In run 11 it sized all
+cells together for slack and upsized 5,514 cells on paths that met. The repair
+on global routes, which the C stepping shares with the A stepping, still sizes
+all cells (1,196 upsized in run 13).
 
 Budgets
 =======

@@ -24,42 +24,44 @@ estimates.
 ## C stepping, not yet released
 
 The C stepping is a new clock tree and routing of the same netlist in A's abstract (same outline,
-pins, macros and power grid), built by `make layout-c`. It is not signed off: its latest sign-off
-(run 11, flow of commit `97a7bf6`, built in an empty build folder) passed every check but its two
-power goals, which read OPEN since they stand in `signoff/pending`, and its clk insertion delay
-misses its own bound. Release 1.1 is therefore not declared: at the release bars C's sign-off
-fails, and so does `make signoff`, which takes in C. `make signoff` from a clean checkout of commit
-`eddea14` (run 12) signed off A and B again at the release bars, SIGNOFF PASS with release 1.0's
-figures, and rebuilt C's layout byte for byte as in run 11; it was stopped at the start of C's
-sign-off, which could not end within the session. Release 1.0 of A and B stands as above. The
-picture of the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
+pins, macros and power grid), built by `make layout-c`. Its layout of commit `1c16ea1` meets both
+power goals in sign-off: 10.54 mW of clock power against 11.0 and 99.11 mW in all against 100.0
+(run 13). That sign-off failed only because `signoff/pending` still named the two goals as open;
+they are now taken out of it. Two of its own clock bounds are missed and listed in
+`signoff/pending`: the latest `clk` sink at 3.741 ns at ss against 3.5, and bank b3's read clock pin
+0.603 ns after its capture registers against 0.5. Release 1.1 is therefore not declared, and
+`make signoff` was not run from a clean checkout with this flow: its own checks would fail on those
+two bounds. `make signoff` from a clean checkout of commit `eddea14` (run 12) signed off A and B
+again at the release bars, SIGNOFF PASS with release 1.0's figures. Release 1.0 of A and B stands as
+above. The picture of the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
 
 ## Targets and results
 
-| target | specification | A stepping (run 08) | B stepping (run 08) | C stepping (run 11) |
+| target | specification | A stepping (run 08) | B stepping (run 08) | C stepping (run 13) |
 |---|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.230 ns (det_ready input) |
-| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.023 ns at 60 ps |
+| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.438 ns (det_ready input) |
+| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.076 ns at 60 ps |
 | ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met |
-| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +10.94 ns, hold +0.023 ns at 60 ps |
+| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.43 ns, hold +0.076 ns at 60 ps |
 | pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met |
 | detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met |
 | ring ports, north | 25 ns in and out | met | met | met |
 | maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) |
-| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.40% |
+| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.77% |
 | ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  |
 | outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) |
 | routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean |
-| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.37% (6.7 mV) at 102 mW |
+| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.36% (6.4 mV) at 99 mW |
 | throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL |
 | cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  |
-| C: clock power, workload | at most 11.0 mW | | 15.49 mW | **12.75 mW, missed** |
-| C: total power, workload | at most 100.0 mW | | 104.20 mW | **101.88 mW, missed** |
-| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | **3.588 ns, missed** (mean 3.177) |
+| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.54 mW |
+| C: total power, workload | at most 100.0 mW | | 104.20 mW | 99.11 mW |
+| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | **3.741 ns, missed** (mean 3.236) |
 | C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 |
-| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 449 |
+| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,077 |
+| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | **0.603 ns, missed** (bank b3) |
 
-Nothing of A and B is open. `signoff/pending` lists the three misses of the C stepping; the
+Nothing of A and B is open. `signoff/pending` lists the two misses of the C stepping; the
 weaknesses that remain are listed below.
 
 ## Hand-off views
@@ -112,19 +114,23 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 
 ## Open items and known weaknesses
 
-- The C stepping misses its power targets: 12.75 mW of clock power against 11.0, and 101.88 mW in
-  all against 100.0 (run 11). Four trees were tried: the tool's with moved gates and the tool's
-  below taps of our own (run 09), our own with buffers (16.34 mW, run 10) and our own with
-  inverter pairs at the ungated leaves and sizing for power (run 11). Nearly all of the clock
-  power is in the part under `clk` itself (4,990 registers and the 204 gates' clock pins switch
-  every cycle); its register pins and leaf wire alone switch 4.9 mW. Placing the registers that
-  share a leaf closer together, gates at a smaller size with a buffer below, and power recovery of
-  the logic were not tried; the tool's own recovery took its change back for hold.
-- C's tree gave setup margin away: its worst setup slack is +0.230 ns on the `det_ready` input,
-  against +0.692 ns in run 10, since the ungated port registers now come 0.477 ns before the mean
-  arrival at ss (bound 0.5). Its hold slack at ff with 60 ps is +0.023 ns.
-- C's clk insertion delay is 3.588 ns at ss against its bound of 3.5 ns (mean 3.177 ns); the
-  latest sinks are gated capture registers of the read fabric.
+- C's clk insertion delay is 3.741 ns at ss against its own bound of 3.5 ns (mean 3.236 ns, run 13;
+  3.588 in run 11). The latest sinks are gated capture registers of the read fabric, under a gate,
+  a buffer beside it and a leaf, and every level above them takes 0.35 to 0.65 ns at ss on the long
+  wires across the die. Lifting gated branches by a level (run 13, trials t19 and t21) put macro
+  clock pins up to 1.0 ns off their capture registers. A faster trunk was not tried.
+- C's bank b3 read clock pin lies 0.603 ns after its capture registers at ss (a3: 0.505) against
+  the own bound of 0.5, which protects the bank read path's margin; sign-off's setup check of that
+  path passes. The balancing ties a macro to its capture registers only through the medians of
+  their levels; three fixes tried in run 13 (trials t21 to t23) did not bring it within the bound.
+- C draws the registers of each ungated leaf half their way towards the leaf before legalization,
+  which took 1.1 mW off the clock tree for 0.6 mW more in registers and logic, and moved some cells
+  far (195 um at most). Hold buffers rose from 449 to 1,077 (bound 2,000).
+- The repair on global routes, which C shares with A, sizes all cells for slack (1,196 upsized in
+  run 13); keeping it to failing paths would need a change to A's routing script, which stays as
+  released. Power recovery of the logic after the tree stage (run 13, trial t3) resized nothing.
+- The power figures of C's trials come from an estimate (`scripts/power_estimate.tcl`) that reads
+  the workload activity of an earlier sign-off run; it read 5% above sign-off on run 11's layout.
 - The hold repair of the flow pads ends that meet hold narrowly whenever its margin is zero or more
   (run 09). C repairs with a margin just under zero before routing and 0.02 ns on extracted wires;
   A and B keep their released margins.
