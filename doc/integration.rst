@@ -15,9 +15,10 @@ Status
 This is release 1.0 of the block. The RTL is frozen at commit ``6e01ed5``
 and the outline at 3,076.48 by 2,197.76 um. The A and B steppings are signed
 off at the release bars (SIGNOFF PASS) by one ``make signoff`` from a clean
-checkout. The C stepping is built and handed over but not signed off: it
-misses its power targets, as the README says. The README gives the commit and
-the run that made each figure.
+checkout. The C stepping is signed off at the release bars on its own (run
+14) and handed over, but it is not released: its latest clock sink and one
+bank's read clock miss the project's own bounds, as the README says. The README
+gives the commit and the run that made each figure.
 
 Clocks
 ======

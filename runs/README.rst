@@ -27,6 +27,7 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 12_clean_checkout (A)  sign-off  +0.643   0        +0.147    not read 0     606,828
 12_clean_checkout (B)  sign-off  +0.643   0        +0.118    not read 0     606,961
 13_c_power_recovery    sign-off  +0.438   0        +0.076    not read 0     599,038
+14_signoff_c_release   sign-off  +0.438   0        +0.076    not read 0     599,038
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -45,6 +46,7 @@ pairs and sizing for power in C's tree and the sign-off of the C layout that is 
 bars with release 1.0's figures, and C's layout the same as run 11's; it was stopped at the start
 of C's sign-off, which could not end within the session. Run 13 holds the trials that took C's
 clock and total power under their goals and the sign-off of that layout, which met both goals and
-failed only because the pending list still named them. The C runs' hold figures
+failed only because the pending list still named them. Run 14 is the same C layout at the release
+bars, SIGNOFF PASS; two of C's own clock bounds are still missed. The C runs' hold figures
 are at 60 ps of uncertainty, and their global-route overflow was not read. Each run has its record
 in ``NN_name.rst``.

@@ -21,23 +21,24 @@ check passed. That is run 08 in `runs/`, and the figures below come from it. Sla
 SRAMs rest on their typical-only views, so those figures and the power and IR figures are
 estimates.
 
-## C stepping, not yet released
+## C stepping: signed off, not yet released
 
 The C stepping is a new clock tree and routing of the same netlist in A's abstract (same outline,
-pins, macros and power grid), built by `make layout-c`. Its layout of commit `1c16ea1` meets both
-power goals in sign-off: 10.54 mW of clock power against 11.0 and 99.11 mW in all against 100.0
-(run 13). That sign-off failed only because `signoff/pending` still named the two goals as open;
-they are now taken out of it. Two of its own clock bounds are missed and listed in
-`signoff/pending`: the latest `clk` sink at 3.741 ns at ss against 3.5, and bank b3's read clock pin
-0.603 ns after its capture registers against 0.5. Release 1.1 is therefore not declared, and
-`make signoff` was not run from a clean checkout with this flow: its own checks would fail on those
-two bounds. `make signoff` from a clean checkout of commit `eddea14` (run 12) signed off A and B
-again at the release bars, SIGNOFF PASS with release 1.0's figures. Release 1.0 of A and B stands as
-above. The picture of the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
+pins, macros and power grid), built by `make layout-c`. Its layout, built by the flow of commit
+`1c16ea1`, is signed off: `signoff run signoff/neckar_ciu_c.toml --release` gave SIGNOFF PASS with
+31 checks passed, both power goals met (10.54 mW of clock power against 11.0, 99.11 mW in all
+against 100.0) and the record check passing (run 14, on the layout whose figures run 13 gives). Two
+of C's own clock bounds are missed and listed in `signoff/pending`: the latest `clk` sink at
+3.741 ns at ss against 3.5, and bank b3's read clock pin 0.603 ns after its capture registers
+against 0.5 (run 13, `make own-checks-c`). Release 1.1 needs the own checks to pass, so it is not
+declared, and `make signoff` was not run from a clean checkout with this flow; its own checks would
+fail on those two bounds. `make signoff` from a clean checkout of commit `eddea14` (run 12) signed
+off A and B again at the release bars, SIGNOFF PASS with release 1.0's figures. Release 1.0 of A and
+B stands as above. The picture of the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
 
 ## Targets and results
 
-| target | specification | A stepping (run 08) | B stepping (run 08) | C stepping (run 13) |
+| target | specification | A stepping (run 08) | B stepping (run 08) | C stepping (runs 13, 14) |
 |---|---|---|---|---|
 | core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.438 ns (det_ready input) |
 | hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.076 ns at 60 ps |
@@ -66,8 +67,8 @@ weaknesses that remain are listed below.
 
 ## Hand-off views
 
-Three revisions are handed over, C without sign-off. The integration notes describe the views,
-the clock insertion delay, C's spare cells and the pins.
+Three revisions are handed over; C is signed off but misses two of its own clock bounds. The
+integration notes describe the views, the clock insertion delay, C's spare cells and the pins.
 
 | revision | built by | views by | folder |
 |---|---|---|---|
@@ -129,6 +130,9 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 - The repair on global routes, which C shares with A, sizes all cells for slack (1,196 upsized in
   run 13); keeping it to failing paths would need a change to A's routing script, which stays as
   released. Power recovery of the logic after the tree stage (run 13, trial t3) resized nothing.
+- The new hook of C's tree stage (`tools/hooks/cts_setup_repair.tcl`) is among the files that A's
+  and C's routing stages hash, so a build folder from before rebuilds A's routing. A's routing
+  script does not call that hook; A was not rebuilt after it was added.
 - The power figures of C's trials come from an estimate (`scripts/power_estimate.tcl`) that reads
   the workload activity of an earlier sign-off run; it read 5% above sign-off on run 11's layout.
 - The hold repair of the flow pads ends that meet hold narrowly whenever its margin is zero or more
