@@ -38,3 +38,29 @@ handoff-c`` built C's hand-off views from it: the view check passed 34 items
 and failed none. The new GDS differs from a second stream of the same DEF only
 in the date fields of its library and structure headers (the BGNLIB record and
 517 BGNSTR records), as the signed-off stream would.
+
+Trials after the sign-off
+-------------------------
+
+Two more trials, run as in run 13 (tree stage and routing in a folder of their
+own, power by ``scripts/power_estimate.tcl`` at the route stage, clock report
+at ss), looked at the two missed own bounds. Neither was signed off.
+
+.. table:: Trials on the layout of run 14, with run 13's t20 (the signed-off layout)
+
+   =====  ======================================  =====  =====  =====  ======  =====  =====  =====  ===========
+   trial  change                                  clock  regs   logic  sum     max    port   macro  setup / hold
+                                                                               ins.   from   skew   (ns)
+                                                                               (ns)   mean
+   =====  ======================================  =====  =====  =====  ======  =====  =====  =====  ===========
+   t20    the signed-off layout                   11.11  26.38  17.02  54.51   3.741  0.351  0.604  0.336 / 0.101
+   t24    edges of the upper levels at 0.3 ns     11.16  26.40  17.10  54.66   3.745  0.382  0.695  0.326 / 0.090
+          at ss, not 0.4
+   t25    upper levels grouped to 0.18 pF, not    11.26  26.34  16.80  54.40   3.727  0.445  0.346  0.320 / 0.100
+          0.25
+   =====  ======================================  =====  =====  =====  ======  =====  =====  =====  ===========
+
+Faster upper levels did not move the latest sink. Lighter upper levels (t25)
+brought every macro within 0.346 ns of its capture registers at the same total
+power, but left the latest sink at 3.727 ns; it is the first candidate for the
+next C layout, once the insertion bound has a fix of its own.

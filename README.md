@@ -124,6 +124,8 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   the own bound of 0.5, which protects the bank read path's margin; sign-off's setup check of that
   path passes. The balancing ties a macro to its capture registers only through the medians of
   their levels; three fixes tried in run 13 (trials t21 to t23) did not bring it within the bound.
+  A trial after run 14 with the upper levels grouped to 0.18 pF (t25) read 0.346 ns at the same
+  total power, with the latest sink still at 3.727 ns; it was not signed off.
 - C draws the registers of each ungated leaf half their way towards the leaf before legalization,
   which took 1.1 mW off the clock tree for 0.6 mW more in registers and logic, and moved some cells
   far (195 um at most). Hold buffers rose from 449 to 1,077 (bound 2,000).
