@@ -40,13 +40,14 @@ signoff`` from a clean checkout, both revisions at the release bars, SIGNOFF PAS
 holds the trials of the C stepping's clock tree and its first two sign-off runs: c5 failed routing,
 drc, electrical and the power goals, c7 electrical and the power goals. Run 10 is the sign-off of
 the first C layout, which failed only the two power goals. Run 11 holds the trials of inverter
-pairs and sizing for power in C's tree and the sign-off of the C layout that is handed over now:
-29 checks passed and the two power goals, listed in ``signoff/pending``, read OPEN. Run 12 is
+pairs and sizing for power in C's tree and the sign-off of that C layout: 29 checks passed and
+the two power goals, listed in ``signoff/pending`` then, read OPEN. Run 12 is
 ``make signoff`` from a clean checkout of the run 11 flow: A and B SIGNOFF PASS at the release
 bars with release 1.0's figures, and C's layout the same as run 11's; it was stopped at the start
 of C's sign-off, which could not end within the session. Run 13 holds the trials that took C's
 clock and total power under their goals and the sign-off of that layout, which met both goals and
 failed only because the pending list still named them. Run 14 is the same C layout at the release
-bars, SIGNOFF PASS; two of C's own clock bounds are still missed. The C runs' hold figures
+bars, SIGNOFF PASS, and the layout that is handed over now; two of C's own clock bounds are still
+missed. The C runs' hold figures
 are at 60 ps of uncertainty, and their global-route overflow was not read. Each run has its record
 in ``NN_name.rst``.
