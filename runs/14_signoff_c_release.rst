@@ -64,3 +64,11 @@ Faster upper levels did not move the latest sink. Lighter upper levels (t25)
 brought every macro within 0.346 ns of its capture registers at the same total
 power, but left the latest sink at 3.727 ns; it is the first candidate for the
 next C layout, once the insertion bound has a fix of its own.
+
+A sign-off of t25's layout at the release bars was started and stopped after a
+minute: at those bars the record check compares the run's figures with
+``runs/signoff.csv``, which holds the figures of the signed-off layout, and the
+sign-off command does not write the record in a release run. A new C layout
+therefore needs a run with ``--record`` and then one at the release bars, about
+two hours on this machine. The build folder was then built again from the
+committed flow, and its DEF is the signed-off one.
