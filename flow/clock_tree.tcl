@@ -215,6 +215,66 @@ proc tree_pairs {items size limit master prefix height} {
   return $result
 }
 
+# Inversion cell by cell. A cell that drives clock pins itself (registers, macros, gates) must
+# leave an even count of inversions on its output, since the gates and registers take the true
+# clock; a cell that drives only other cells of the tree may turn it either way. From the port,
+# and from each gate's output, the plan takes for every cell the choice that leaves the most
+# inverters below, which are faster than buffers and drive a pF for less energy. Gates keep their
+# place and their polarity. Returns the names of the cells to invert.
+proc tree_parity_loads {inst} {
+  set children {}
+  set sinks 0
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set load [$iterm getInst]
+    if {[tree_is_cell $load] && ![string match *lclkp* [[$load getMaster] getName]]} {
+      lappend children $load
+    } else {
+      incr sinks
+    }
+  }
+  return [list $children $sinks]
+}
+
+# Most inverters below a cell whose input carries parity, and whether the cell itself inverts
+proc tree_parity_best {inst parity} {
+  set key [$inst getName],$parity
+  if {[dict exists $::tree(parity_plan) $key]} { return [dict get $::tree(parity_plan) $key] }
+  lassign [tree_parity_loads $inst] children sinks
+  set best -1
+  set choice 0
+  foreach invert {1 0} {
+    set out [expr {$parity ^ $invert}]
+    if {$sinks && $out} { continue }
+    set score $invert
+    foreach child $children {
+      set score [expr {$score + [lindex [tree_parity_best $child $out] 0]}]
+    }
+    if {$score > $best} {
+      set best $score
+      set choice $invert
+    }
+  }
+  dict set ::tree(parity_plan) $key [list $best $choice]
+  return [list $best $choice]
+}
+
+proc tree_parity_assign {inst parity} {
+  set invert [lindex [tree_parity_best $inst $parity] 1]
+  set names [expr {$invert ? [list [$inst getName]] : {}}]
+  foreach child [lindex [tree_parity_loads $inst] 0] {
+    set names [concat $names [tree_parity_assign $child [expr {$parity ^ $invert}]]]
+  }
+  return $names
+}
+
+proc tree_parity {roots} {
+  set ::tree(parity_plan) [dict create]
+  set names {}
+  foreach root $roots { set names [concat $names [tree_parity_assign $root 0]] }
+  return $names
+}
+
 # Replaces a tree buffer by an inverter in its place.
 proc tree_invert {inst {master ""}} {
   set block [ord::get_db_block]
@@ -366,4 +426,90 @@ proc tree_balance {} {
     puts [format "tree balance: height %d, %d cells, median %.3f ns" $height [llength $cells] $target]
   }
   puts "tree balance: $changed cells resized"
+}
+
+# Tail trim. Balancing matches each level to its median at the fast corner, and the branches that
+# no size brings down to it stay late at the slow one. Here the latest clock pin at the slow
+# corner, on placement estimates and with the late derate, is brought down by taking the next
+# larger size of the cell on its way from the port that gains it most, until every clock pin is
+# within limit ns or no size gains a picosecond.
+proc tree_sink_pin {iterm} {
+  return [get_pins "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc tree_path_cells {iterm} {
+  set cells {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { break }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "" || ![tree_is_cell [$driver getInst]]} { break }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set iterm ""
+    foreach name {A CLK} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} {
+        set iterm $input
+        break
+      }
+    }
+    if {$iterm eq ""} { break }
+  }
+  return $cells
+}
+
+proc tree_trim {limit} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach name $::tree(cells) {
+    set inst [$block findInst $name]
+    foreach iterm [[[tree_output $inst] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![tree_is_cell [$iterm getInst]]} { lappend sinks $iterm }
+    }
+  }
+  set stuck [dict create]
+  set upsized 0
+  while {1} {
+    set worst ""
+    set worst_arrival $limit
+    foreach iterm $sinks {
+      if {[dict exists $stuck $iterm]} { continue }
+      set arrival [get_property [tree_sink_pin $iterm] arrival_max_rise]
+      if {$arrival > $worst_arrival} {
+        set worst $iterm
+        set worst_arrival $arrival
+      }
+    }
+    if {$worst eq ""} { break }
+    set pin [tree_sink_pin $worst]
+    set best ""
+    set best_arrival [expr {$worst_arrival - 0.001}]
+    foreach inst [tree_path_cells $worst] {
+      set start [[$inst getMaster] getName]
+      set family [tree_family $start]
+      set index [lsearch $family $start]
+      if {$index < 0 || $index == [llength $family] - 1} { continue }
+      set larger [lindex $family [expr {$index + 1}]]
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      set arrival [get_property $pin arrival_max_rise]
+      $inst swapMaster [[ord::get_db] findMaster $start]
+      if {$arrival < $best_arrival} {
+        set best [list $inst $larger]
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      dict set stuck $worst 1
+      continue
+    }
+    lassign $best inst larger
+    [lindex $best 0] swapMaster [[ord::get_db] findMaster $larger]
+    incr upsized
+  }
+  set late [dict size $stuck]
+  puts [format "tree trim: %d cells upsized, %d clock pins left over %.3f ns" $upsized $late $limit]
 }

@@ -72,26 +72,44 @@ lassign [tree_cell clk_port $tree(buffer) $pin_x $pin_y A X] port_input port_net
 $center_input connect $port_net
 $port_input connect $clk_net
 
-# Levels above every gate are shared by all sinks. The centre cell and an odd number of those
-# levels, counted from the top, become inverters, which are about twice as fast as buffers.
-set gate_top [tcl::mathfunc::max {*}[dict values $tree(gate_height)]]
-set inverted [list clk_center]
-set shared {}
-for {set level [expr {$height - 1}]} {$level > $gate_top - 1 && $level > 0} {incr level -1} { lappend shared $level }
-if {[llength $shared] % 2 == 0} { set shared [lrange $shared 0 end-1] }
-if {![llength $shared]} { set inverted {} }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {$name in $inverted || ([regexp {^clk_level([0-9]+)_[0-9]+$} $name -> level] && $level in $shared)} {
-    tree_invert $inst
+if {$tree(parity) eq "cells"} {
+  # Each cell inverts where the plan allows, counted from the port and from every gate's output.
+  set roots [list [$block findInst clk_port]]
+  foreach gate [dict keys $tree(gate_height)] {
+    foreach iterm [[[[$block findInst $gate] findITerm GCLK] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [tree_is_cell $load] && ![string match *lclkp* [[$load getMaster] getName]]} {
+        lappend roots $load
+      }
+    }
+  }
+  set tree(inverted) [tree_parity $roots]
+  foreach name $tree(inverted) {
+    tree_invert [$block findInst $name] [expr {[string match *_leaf_* $name] ? $tree(leaf_inverter) : $tree(inverter)}]
+  }
+  set shared "by cell"
+} else {
+  # Levels above every gate are shared by all sinks. The centre cell and an odd number of those
+  # levels, counted from the top, become inverters, which are about twice as fast as buffers.
+  set gate_top [tcl::mathfunc::max {*}[dict values $tree(gate_height)]]
+  set inverted [list clk_center]
+  set shared {}
+  for {set level [expr {$height - 1}]} {$level > $gate_top - 1 && $level > 0} {incr level -1} { lappend shared $level }
+  if {[llength $shared] % 2 == 0} { set shared [lrange $shared 0 end-1] }
+  if {![llength $shared]} { set inverted {} }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {$name in $inverted || ([regexp {^clk_level([0-9]+)_[0-9]+$} $name -> level] && $level in $shared)} {
+      tree_invert $inst
+    }
+  }
+  # inverter pairs at the leaves
+  foreach name $tree(inverted) {
+    tree_invert [$block findInst $name] [expr {[string match *_leaf_* $name] ? $tree(leaf_inverter) : $tree(inverter)}]
   }
 }
-# inverter pairs at the leaves
-foreach name $tree(inverted) {
-  tree_invert [$block findInst $name] [expr {[string match *_leaf_* $name] ? $tree(leaf_inverter) : $tree(inverter)}]
-}
 global_connect
-puts "clk tree: [expr {$height + 2}] levels, $tree(count) cells below the centre, inverted levels $shared and the centre, [llength $tree(inverted)] cells in inverter pairs"
+puts "clk tree: [expr {$height + 2}] levels, $tree(count) cells below the centre, inverted levels $shared, [llength $tree(inverted)] inverters"
 
 # ring_clk tree
 # The ring clock's 163 registers sit together at the north edge, and the tree builder serves them.
@@ -132,6 +150,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 tree_balance
 detailed_placement
+if {$tree(trim_limit) > 0} {
+  estimate_parasitics -placement
+  tree_trim $tree(trim_limit)
+  detailed_placement
+}
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is read again.
 read_sdc $sdc_file

@@ -11,7 +11,9 @@ set tree(gate) sky130_fd_sc_hd__sdlclkp_4
 set tree(leaf_size) 30
 set tree(leaf_load) 0.08
 set tree(fanout) 10
-set tree(load) 0.25
+# The levels above the leaves are grouped to 0.18 pF. At 0.25 bank b3's read clock pin came
+# 0.603 ns after its capture registers at ss (run 13); at 0.18, 0.346 ns (trial t25 of run 14).
+set tree(load) 0.18
 # The tree below a gate is built as below a tree buffer. Lower bounds here added a level below
 # many gates, which the balancing could not match (trial tree c4: 3,804 hold buffers against
 # 1,957).
@@ -31,6 +33,12 @@ set tree(gate_drive_load) 0.08
 # edge). The gated branches, which read 0.5 mW, keep buffers and the smaller leaves above.
 set tree(paired) {clk}
 set tree(leaf_inverter) sky130_fd_sc_hd__clkinv_8
+# Inversion: "cells" lets every cell of the tree invert where the count of inversions to each
+# clock pin stays even (see tree_parity); "levels" inverts the centre, an odd number of the levels
+# above every gate and the pairs at the leaves (runs 11 to 14). By level, the trunk cells between
+# the top and the gates stayed buffers, 0.55 to 0.65 ns each at ss; by cell, 1,160 of the 1,223
+# cells invert and clk's latest pin came 0.2 ns earlier (trial t27 of run 15, 3.538 ns at ss).
+set tree(parity) cells
 # A paired leaf is grouped on its registers' clock pins (1.78 fF in the Liberty) and takes up to
 # 64 registers and an estimated 0.22 pF before they are drawn in (below). In run 11 the leaves,
 # grouped on 3 fF a pin and 0.18 pF, served 20 registers in the median and drove 57 fF each.
@@ -57,6 +65,11 @@ set tree(pair_pull) 0.5
 set tree(leaf_slew) 0.18
 set tree(slew) 0.4
 set tree(balance_corner) fast
+# Latest clock arrival left by the tail trim, at the slow corner on placement estimates with the
+# late derate (0 turns it off). In trial t34 of run 15 it upsized 137 cells and the latest pin
+# read 3.388 ns at ss on extracted wires, against 3.538 without it (t27). At 3.40 it upsized 229
+# cells and the pin read 3.515 ns (t35): routing moves the tail by about 0.1 ns either way.
+set tree(trim_limit) 3.50
 # Of the sizes that come within 10 ps at the fast corner of a cell's best match to its level,
 # cells under clk itself take the smallest, since they switch every cycle. Gated cells take the
 # best match.
