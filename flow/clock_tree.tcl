@@ -513,3 +513,128 @@ proc tree_trim {limit} {
   set late [dict size $stuck]
   puts [format "tree trim: %d cells upsized, %d clock pins left over %.3f ns" $upsized $late $limit]
 }
+
+# Clock pins below a tree cell, through gates
+proc tree_sink_count {inst} {
+  set name [$inst getName]
+  if {[dict exists $::tree(sink_count) $name]} { return [dict get $::tree(sink_count) $name] }
+  set count 0
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set load [$iterm getInst]
+    if {[tree_is_cell $load]} {
+      incr count [tree_sink_count $load]
+    } else {
+      incr count
+    }
+  }
+  dict set ::tree(sink_count) $name $count
+  return $count
+}
+
+proc tree_group_sinks {prefix} {
+  set sinks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [string map {\\ ""} [$inst getName]]] != 0} { continue }
+    if {[string match *lclkp* [[$inst getMaster] getName]]} { continue }
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend sinks $iterm }
+  }
+  return $sinks
+}
+
+# Tree cells whose clock pins all belong to one group, ordered from the port down
+proc tree_group_cells {sinks} {
+  set members [dict create]
+  foreach iterm $sinks { dict set members [[$iterm getInst] getName] 1 }
+  set counts [dict create]
+  foreach iterm $sinks {
+    foreach inst [tree_path_cells $iterm] { dict incr counts [$inst getName] }
+  }
+  set cells {}
+  dict for {name count} $counts {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$count == [tree_sink_count $inst]} { lappend cells [list $inst [llength [tree_path_cells [$inst findITerm [expr {[string match *lclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]]]] }
+  }
+  return [lmap cell [lsort -integer -index 1 $cells] {lindex $cell 0}]
+}
+
+proc tree_latest {pins} {
+  set latest 0.0
+  foreach pin $pins { set latest [expr {max($latest, [get_property $pin arrival_max_rise])}] }
+  return $latest
+}
+
+proc tree_every {items step} {
+  set picked {}
+  for {set index 0} {$index < [llength $items]} {incr index $step} { lappend picked [lindex $items $index] }
+  return $picked
+}
+
+# Hold alignment. Where registers of one group load registers of another through short paths, as
+# the staged configuration words load the active ones, a capture group clocked later than its
+# launch group needs a hold buffer on nearly every bit (1,477 of the 2,315 hold buffers of run 15's
+# first layout). For each {launch capture margin} of tree(hold_align), the launch registers are
+# taken gate by gate. Under a gate whose registers arrive earlier at the fast corner than the
+# capture group's mean plus margin, the tree cells that clock those registers alone are made
+# smaller, top first and one size at a time within their edge limit, until they do. Launch
+# registers already late enough are left alone, and no register may come later at the slow corner
+# than tree(trim_limit) or the capture group's latest, whichever is later.
+proc tree_hold_align {launch capture margin} {
+  set ::tree(sink_count) [dict create]
+  set launch_sinks [tree_group_sinks $launch]
+  set capture_sinks [tree_group_sinks $capture]
+  if {![llength $launch_sinks] || ![llength $capture_sinks]} {
+    error "tree hold alignment: no registers under $launch or $capture"
+  }
+  set capture_mean [tree_latency [tree_every $capture_sinks 8]]
+  set bound [expr {max($::tree(trim_limit), [tree_latest [lmap iterm $capture_sinks {tree_sink_pin $iterm}]])}]
+  set before [tree_latency [tree_every $launch_sinks 8]]
+  # launch registers by the gate above them
+  set by_gate [dict create]
+  foreach iterm $launch_sinks {
+    set gate ""
+    foreach inst [tree_path_cells $iterm] {
+      if {[string match *lclkp* [[$inst getMaster] getName]]} {
+        set gate [$inst getName]
+        break
+      }
+    }
+    dict lappend by_gate $gate $iterm
+  }
+  set downsized 0
+  set moved 0
+  dict for {gate sinks} $by_gate {
+    set sample [tree_every $sinks 4]
+    set pins [lmap iterm $sinks {tree_sink_pin $iterm}]
+    set mean [tree_latency $sample]
+    if {$mean >= $capture_mean + $margin} { continue }
+    incr moved
+    set cells [tree_group_cells $sinks]
+    set progress 1
+    while {$mean < $capture_mean + $margin && $progress} {
+      set progress 0
+      foreach inst $cells {
+        set start [[$inst getMaster] getName]
+        set family [tree_family $start]
+        set index [lsearch $family $start]
+        if {$index <= 0} { continue }
+        set output [get_pins "[string map {\\ ""} [$inst getName]]/[[[tree_output $inst] getMTerm] getName]"]
+        set slew_limit [expr {[lsearch $::tree(inverted) [$inst getName]] >= 0 || [string match *_leaf_* [$inst getName]] ? $::tree(leaf_slew) : $::tree(slew)}]
+        $inst swapMaster [[ord::get_db] findMaster [lindex $family [expr {$index - 1}]]]
+        set later [tree_latency $sample]
+        if {[get_property $output slew_max] > $slew_limit || $later <= $mean || [tree_latest $pins] > $bound} {
+          $inst swapMaster [[ord::get_db] findMaster $start]
+          continue
+        }
+        set mean $later
+        incr downsized
+        set progress 1
+        if {$mean >= $capture_mean + $margin} { break }
+      }
+    }
+  }
+  set after [tree_latency [tree_every $launch_sinks 8]]
+  puts [format "tree hold alignment: %s %.3f to %.3f ns at the fast corner against %s %.3f ns; %d of %d gates' registers moved, %d cells made smaller" \
+    $launch $before $after $capture $capture_mean $moved [dict size $by_gate] $downsized]
+}

@@ -155,6 +155,11 @@ if {$tree(trim_limit) > 0} {
   tree_trim $tree(trim_limit)
   detailed_placement
 }
+foreach group $tree(hold_align) {
+  estimate_parasitics -placement
+  tree_hold_align {*}$group
+  detailed_placement
+}
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is read again.
 read_sdc $sdc_file

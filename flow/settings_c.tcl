@@ -70,6 +70,11 @@ set tree(balance_corner) fast
 # read 3.388 ns at ss on extracted wires, against 3.538 without it (t27). At 3.40 it upsized 229
 # cells and the pin read 3.515 ns (t35): routing moves the tail by about 0.1 ns either way.
 set tree(trim_limit) 3.50
+# Hold alignment (see tree_hold_align): launch group, capture group and margin in ns at the fast
+# corner. Each staged configuration word loads its active copy through one multiplexer. In run 15's
+# first layout the active groups came about 0.1 ns after the staged ones at ff and took 1,477 of its
+# 2,315 hold buffers; aligned gate by gate, 1,158 hold buffers in all (trial t40).
+set tree(hold_align) {{u_config.g_staged_group u_config.g_active_group 0.0}}
 # Of the sizes that come within 10 ps at the fast corner of a cell's best match to its level,
 # cells under clk itself take the smallest, since they switch every cycle. Gated cells take the
 # best match.
