@@ -35,16 +35,16 @@ neckar_ciu_b,wire_length_um,2.85127e+06
 neckar_ciu_c,bench_activity_end_ns,587022
 neckar_ciu_c,bench_activity_start_ns,259914
 neckar_ciu_c,bench_cycles_per_hypothesis,2048
-neckar_ciu_c,cell_area_um2,599038
+neckar_ciu_c,cell_area_um2,591121
 neckar_ciu_c,core_area_um2,6.65038e+06
 neckar_ciu_c,die_area_um2,6.76136e+06
 neckar_ciu_c,excepted_endpoints,9482
 neckar_ciu_c,exceptions,11
-neckar_ciu_c,hold_slack_ns,0.075745
+neckar_ciu_c,hold_slack_ns,0.060205
 neckar_ciu_c,max_delays_ns,101.111
 neckar_ciu_c,period_ns,11.111
-neckar_ciu_c,power_mw,99.108
-neckar_ciu_c,setup_slack_ns,0.438213
+neckar_ciu_c,power_mw,98.8547
+neckar_ciu_c,setup_slack_ns,0.435212
 neckar_ciu_c,synth_cells,36468
 neckar_ciu_c,timed_endpoints,55503
-neckar_ciu_c,wire_length_um,2.91061e+06
+neckar_ciu_c,wire_length_um,2.91754e+06
