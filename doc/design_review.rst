@@ -248,8 +248,8 @@ was read against the requirements and the rest of the specification by a review
 that had no part in it. Run 09 holds the trials that followed and the first sign-off
 runs of C, run 10 the sign-off of the first C layout, run 11 the tree with
 inverter pairs, and run 13 the tree that is handed over now. C-R9 and C-R10
-were not raised by the review: they were found by measurement in run 11, and
-C-R11 to C-R14 in run 13.
+were not raised by the review: they were found by measurement in run 11,
+C-R11 to C-R14 in run 13, and C-R15 and C-R16 in run 15.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +279,9 @@ C-R11 to C-R14 in run 13.
        0.198 and 0.127 in run 10). The ``det_ready`` path meets setup, at
        +0.230 ns the worst in the sign-off of C (run 10: +0.692 ns elsewhere).
        In run 13 the port registers lie 0.358 ns from the mean at ss and the
-       worst setup slack, again from ``det_ready``, is +0.438 ns.
-     - sign-off of C, checks slack and clocks (runs 10, 11 and 13)
+       worst setup slack, again from ``det_ready``, is +0.438 ns; in run 15
+       0.352 ns and +0.435 ns.
+     - sign-off of C, checks slack and clocks (runs 10, 11, 13 and 15)
    * - C-R3
      - Nothing bounds hold between neighbours that hang on different branches,
        such as a scan hop from an ungated register into a gated group.
@@ -288,9 +289,10 @@ C-R11 to C-R14 in run 13.
      - Hold is repaired on extracted wires at ff with 60 ps uncertainty and a
        0.02 ns margin, and the hold-buffer count is an own check with the
        bound of 2,000. Early trials missed it (2,523 to 4,360); the C layout
-       had 1,271 in run 10, 449 in run 11 and has 1,077 in run 13.
-     - ``make hold-buffers-c`` (runs 09 to 13); sign-off hold at ff (runs 10,
-       11 and 13)
+       had 1,271 in run 10, 449 in run 11, 1,077 in run 13 and has 1,158 in
+       run 15 (see C-R16).
+     - ``make hold-buffers-c`` (runs 09 to 15); sign-off hold at ff (runs 10,
+       11, 13 and 15)
    * - C-R4
      - A gate that stands in at a higher level is clocked ahead of its
        registers by 0.8 to 2 ns, which comes off its enable's setup time, and
@@ -398,10 +400,42 @@ C-R11 to C-R14 in run 13.
      - Macro clock pins and their capture registers are balanced only through
        the medians of their levels, so one can drift from the other.
      - serious
-     - Not fixed. In run 13 bank b3's read port is clocked 0.603 ns after its
-       capture registers at ss (a3: 0.505), against the own bound of 0.5; at
-       tt 0.319 and at ff 0.192 ns. It comes off the read path's margin, which
-       sign-off's setup check covers. Lifting the macros' gates one level
-       turned it round (0.695 ns the other way), and balancing on both corners
-       did not help (trials t21, t22). Listed in ``signoff/pending``.
-     - clock report at ss (run 13)
+     - Fixed in run 15. In run 13 bank b3's read port was clocked 0.603 ns
+       after its capture registers at ss (a3: 0.505), against the own bound of
+       0.5. Lifting the macros' gates one level turned it round (0.695 ns the
+       other way), and balancing on both corners did not help (run 13, trials
+       t21, t22). With the upper levels grouped to 0.18 pF, inversion planned
+       by cell and the tail trim, the worst pair is 0.304 ns apart at ss,
+       0.177 at tt and 0.122 at ff (run 15).
+     - clock report at ss, tt and ff (runs 13 and 15)
+   * - C-R15
+     - The latest ``clk`` sink, a gated capture register of the read fabric,
+       is clocked 3.741 ns after the pin at ss, against the bound of 3.5
+       (run 13). Between the centre and the gates the trunk cells were
+       buffers, 0.55 to 0.65 ns each at ss, and a gated branch carries its
+       gate and the buffer beside it on top of what an ungated branch of the
+       same height has.
+     - serious
+     - Fixed in run 15: every cell of the tree inverts where each clock pin
+       still sees an even count (1,160 of 1,223 cells), and after the
+       balancing the latest pins at ss are brought within 3.50 ns on
+       placement estimates by upsizing the cells on their way (137 cells).
+       The latest sink reads 3.393 ns at ss; counting the gate's buffer as a
+       level, weighting inversions by clock pins and a tighter trim were
+       tried and not taken (run 15, trials t26 to t36).
+     - clock report at ss, tt and ff (run 15)
+   * - C-R16
+     - The staged configuration words load their active copies through one
+       multiplexer. Once the trim had moved the active groups, they came about
+       0.1 ns after the staged words at ff, and the repair on global routes
+       put 1,477 hold buffers on those copy paths: 2,315 in all against the
+       bound of 2,000, with sign-off's worst hold path on one of them
+       (+0.050 ns, run 15's first layout).
+     - serious
+     - Fixed: the staged registers are taken gate by gate, and the cells
+       that clock a gate's registers alone are made smaller until those
+       registers reach the active groups' mean at the fast corner, within the
+       edge limits and the trim's slow-corner limit. 1,158 hold buffers
+       (0.85% of the cell area) in run 15's second layout, whose worst hold
+       path in sign-off, again a copy path, reads +0.060 ns.
+     - ``make hold-buffers-c``, sign-off hold at ff (run 15)

@@ -15,10 +15,10 @@ Status
 This is release 1.0 of the block. The RTL is frozen at commit ``6e01ed5``
 and the outline at 3,076.48 by 2,197.76 um. The A and B steppings are signed
 off at the release bars (SIGNOFF PASS) by one ``make signoff`` from a clean
-checkout. The C stepping is signed off at the release bars on its own (run
-14) and handed over, but it is not released: its latest clock sink and one
-bank's read clock miss the project's own bounds, as the README says. The README
-gives the commit and the run that made each figure.
+checkout. The C stepping is signed off on its own and meets the project's own
+bounds (run 15), but it is not released until one ``make signoff`` from a clean
+checkout has built and signed off all three revisions, as the README says. The
+README gives the commit and the run that made each figure.
 
 Clocks
 ======
@@ -74,22 +74,22 @@ The gated configuration registers come last. A later revision could shorten
 the tree, as the README says under weaknesses.
 
 The C stepping has a clock tree of its own (specification, Clock
-distribution). Its ``clk`` sinks arrive about 1.7 ns earlier at ss than in A
+distribution). Its ``clk`` sinks arrive about 1.9 ns earlier at ss than in A
 and B, so the chip's clock must be balanced again when C takes B's place, from
 C's own timing models. The figures below are from the clock report of the C
-layout of run 13 (``make clock-report-c``).
+layout of run 15 (``make clock-report-c``, flow of commit ``6218281``).
 
 .. table:: Clock insertion delay of the C stepping, ns
 
    ============  ==============  ======  =======  =====  =====  =======
    clock         corner          sinks   levels   min    mean   max
    ============  ==============  ======  =======  =====  =====  =======
-   ``clk``       ss_100C_1v60    12,240  7, 8     2.880  3.236  3.741
-   ``clk``       tt_025C_1v80    12,240  7, 8     1.602  1.796  2.062
-   ``clk``       ff_n40C_1v95    12,240  7, 8     1.072  1.202  1.369
-   ``ring_clk``  ss_100C_1v60    163     5        1.576  1.621  1.632
-   ``ring_clk``  tt_025C_1v80    163     5        0.880  0.907  0.916
-   ``ring_clk``  ff_n40C_1v95    163     5        0.594  0.615  0.622
+   ``clk``       ss_100C_1v60    12,240  7, 8     2.551  2.991  3.393
+   ``clk``       tt_025C_1v80    12,240  7, 8     1.448  1.677  1.903
+   ``clk``       ff_n40C_1v95    12,240  7, 8     0.986  1.133  1.290
+   ``ring_clk``  ss_100C_1v60    163     5        1.570  1.623  1.633
+   ``ring_clk``  tt_025C_1v80    163     5        0.876  0.907  0.916
+   ``ring_clk``  ff_n40C_1v95    163     5        0.591  0.614  0.621
    ============  ==============  ======  =======  =====  =====  =======
 
 The only paths between ``clk`` and ``ring_clk`` are inside the block, through
@@ -210,7 +210,7 @@ order) and the project's abstract check (``make abstract-check-c``: macros,
 pins and every shape of the grid against A's layout) hold. Its LEF has A's size, pins and
 pin shapes (only the pins' antenna figures and the obstructions differ), so it
 takes B's place in the chip floorplan unchanged. Its timing models differ:
-the clock arcs are about 1.7 ns shorter at ss, and the chip's clock balance and
+the clock arcs are about 1.9 ns shorter at ss, and the chip's clock balance and
 timing must be redone with C's Liberty and SPEF views. C uses B's constraints
 (1.0 ns transition, 60 ps hold uncertainty).
 

@@ -753,8 +753,11 @@ centre. A leaf under ``clk`` itself, whose registers switch every cycle, takes
 at most 64 registers and an estimated load of 0.22 pF, counted on the
 registers' clock pins (1.78 fF in the Liberty) before they are drawn in (below);
 a leaf below a clock gate takes at most 30 sinks and 0.08 pF, counted on 3 fF a
-pin. The same split, with at most 10 loads and 0.25 pF, then groups those cells
-level by level until the centre cell can drive what is left. Every register therefore sits the same number of cells below the port,
+pin. The same split, with at most 10 loads and 0.18 pF, then groups those cells
+level by level until the centre cell can drive what is left. At 0.25 pF, as in
+runs 11 to 14, the upper levels took 0.55 to 0.65 ns each at ss on wires of
+1.5 to 2 mm, and bank b3's read clock pin came 0.603 ns after its capture
+registers (run 13). Every register therefore sits the same number of cells below the port,
 seven or eight on the routed trees.
 
 Registers drawn to their leaf
@@ -787,25 +790,36 @@ the tree put a ``clkbuf_16`` behind 186 of the 204 gates after the balancing,
 where it could not be counted. Counting the buffer as a level of its own, so
 that the gate stands one level higher, or lifting the macros' gates by one
 level, left macro clock pins 0.5 to 1.0 ns from their capture registers (run
-13, trials t19 and t21).
+13, trials t19 and t21). With inversion planned by cell (below), counting the
+buffer as a level again made the latest pin later, 3.598 to 4.162 ns at ss, and
+the macro skew 0.504 to 1.418 ns (run 15, trials t28, t29 and t32).
 
 Inverters and sizing
 --------------------
 
-At ss a ``clkinv_16`` stage takes 0.2 to 0.3 ns against 0.4 to 0.5 ns for a
-``clkbuf_16``. The levels above every gate are shared by all sinks, so the
-centre cell and an odd number of those levels are built from inverters and
-every sink still sees a rising edge.
+At ss a ``clkinv_16`` stage takes 0.3 to 0.4 ns where a ``clkbuf_16`` takes
+0.55 to 0.65 ns on the same trunk wire, and an inverter drives a pF for 1.0 to
+1.2 pJ a cycle against 1.5 to 2.0 pJ for a clock buffer (typical Liberty,
+120 ps edge, the driver's input pin included). Every register, macro and gate
+takes the true clock, since ``sdlclkp`` latches its enable while its clock is
+low. Inversion is therefore planned cell by cell: a cell that drives clock pins
+itself must leave an even count of inversions on its output, and a cell that
+drives only other cells of the tree may turn it either way. From the port, and
+again from each gate's output, the plan takes for every cell the choice that
+leaves the most inverters below it. On the C tree 1,160 of the 1,223 cells below
+the centre become inverters. A path keeps a buffer only where its count of
+cells above or below a gate is odd, or where a cell drives clock pins and cells
+that drive clock pins at once, such as a trunk cell over both a gate and the
+cell above a macro's gate.
 
-Under ``clk`` itself the leaves and the level above them are inverter pairs
-(``clkinv_8`` leaves below ``clkinv_16`` cells before sizing), since an inverter
-drives a pF for 1.0 to 1.2 pJ a cycle against 1.5 to 2.0 pJ for a clock buffer
-(typical Liberty, 120 ps edge, the driver's input pin included). A gate that
-drives its registers directly stands at the leaves' height but keeps a buffer
-above it, so the pairs are grouped apart from the gates at that level, and
-again one level up: a pair is faster than a gate with its leaf, and only cells
-that drive pairs alone can be sized to match them. The gated branches keep
-buffers, since on the workload they take about 0.6 mW of the tree's power.
+Runs 11 to 14 inverted by level instead: the centre, an odd number of the
+levels above every gate and the pairs of leaves and the level above them under
+``clk`` itself. The trunk between the top and the gates then stayed buffers,
+and the gated capture branches of the read fabric were the latest sinks,
+3.741 ns at ss (run 13). Planned by cell, the same tree read 3.538 ns (run 15,
+trial t27). The leaves and the level above them under ``clk`` itself are still
+grouped apart from the gates at their height, so that the cells above them can
+be sized to match them.
 
 Each leaf under ``clk`` itself takes the smallest inverter whose output edge
 at ss is 0.20 ns at most. Every other tree cell is then sized, top level first,
@@ -813,6 +827,40 @@ to bring the mean latency of a few sinks below it at the fast corner, where hold
 median of its level. A cell under ``clk`` itself takes the smallest size that
 comes within 10 ps of its best match, since it switches every cycle; a gated
 cell takes its best match.
+
+Tail trim
+---------
+
+Balancing matches each level to its median at the fast corner, and a branch
+that no size brings down to the median stays late at the slow one: gated
+branches carry their gate, and a large gate also its buffer, on top of the
+cells that an ungated branch of the same height has. After the balancing, the
+latest clock pin at ss, on placement estimates and with the late derate, is
+brought forward by giving the cell on its way from the port that gains it most
+the next larger size, until every clock pin is within 3.50 ns or no size gains
+a picosecond. In run 15 this upsized 137 cells and the latest pin read
+3.388 ns at ss on extracted wires, against 3.538 ns without it (trial t27),
+and 3.393 ns on the layout that is handed over, after the alignment below.
+Routing moves that figure by about 0.1 ns either way: a trim to 3.40 ns
+upsized 229 cells and read 3.515 ns (trial t35).
+
+Staged and active configuration words
+-------------------------------------
+
+Each staged configuration word loads its active copy through one
+multiplexer, so the active registers must not be clocked later than the
+staged ones at ff. The 2,048 staged registers hang below 128 gates of 16
+registers each, while each of the four active groups of 512 registers hangs
+below one gate, a buffer beside it and two levels more. After the trim, the active groups
+came about 0.1 ns after the staged words at ff, and the repair on global routes
+put 1,477 hold buffers on the copy paths, 2,315 in all against the bound of
+2,000 (run 15, first layout). The staged registers are therefore taken gate by
+gate: under a gate whose registers arrive earlier at the fast corner, on
+placement estimates, than the mean of the active registers, the cells that
+clock those registers alone are made smaller, top first and one size at a time
+within their edge limits, until they reach that mean or a register would come
+later at ss than the trim allows. In run 15 this moved the registers of 126 of
+the 128 gates, made 121 cells smaller and left 1,158 hold buffers.
 
 Edge rate
 ---------
