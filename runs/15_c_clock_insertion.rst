@@ -153,8 +153,12 @@ t40's. ``signoff run signoff/neckar_ciu_c.toml --record`` from 10:55 UTC
    figures: cell_area_um2=5.9112e+05 wire_length_um=2.9175e+06 power_mw=98.855 setup_slack_ns=0.43521 hold_slack_ns=0.060205
    SIGNOFF PASS neckar_ciu_c: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The run wrote C's rows in ``runs/signoff.csv``. The same layout was then signed
-off at the release bars (below).
+The run wrote C's rows in ``runs/signoff.csv``. ``signoff run
+signoff/neckar_ciu_c.toml --release`` on the same layout was started afterwards
+and stopped by hand after six minutes, in its grid check, because the session
+had run out of time; every check up to then (lock, design, size, bench,
+structure, coverage, equiv, crossings, grid) had passed. This layout is
+therefore signed off with the record check, not yet at the release bars.
 
 Own checks of the second layout
 -------------------------------
@@ -187,8 +191,9 @@ its frozen check.
 The equivalence run lets off 217 candidate cells that only load a net: the 217
 antenna diodes (``diode_2``) of this layout, 179 from the router's repair
 (``ANTENNA_*``) and 38 from the flow's own rounds (``antenna_*``). The first
-layout's run let off 220 (181 and 39). The hand-off views of this layout were
-not built in this run.
+layout's run let off 220 (181 and 39). ``make handoff-c`` then wrote C's
+hand-off views from this layout: the view check
+passed 34 items and failed none.
 
 Against B and run 13
 --------------------
@@ -250,5 +255,6 @@ and the clock power is the same (10.52 mW). The worst hold path in sign-off is
 a configuration copy path (+0.060 ns), where the staged words still come
 somewhat earlier than the active groups at ff. The setup margin stayed where it
 was (+0.435 ns against +0.438), from the same ``det_ready`` input path.
-Release 1.1 still needs one ``make signoff`` from a clean checkout of A, B and C
-at the release bars with the own checks.
+Still to do: the release run of this layout, and for release 1.1 one
+``make signoff`` from a clean checkout of A, B and C at the release bars with
+the own checks.

@@ -28,6 +28,8 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 12_clean_checkout (B)  sign-off  +0.643   0        +0.118    not read 0     606,961
 13_c_power_recovery    sign-off  +0.438   0        +0.076    not read 0     599,038
 14_signoff_c_release   sign-off  +0.438   0        +0.076    not read 0     599,038
+15_c_clock_insertion a sign-off  +0.414   0        +0.050    not read 0     596,112
+15_c_clock_insertion b sign-off  +0.435   0        +0.060    not read 0     591,120
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -47,7 +49,9 @@ bars with release 1.0's figures, and C's layout the same as run 11's; it was sto
 of C's sign-off, which could not end within the session. Run 13 holds the trials that took C's
 clock and total power under their goals and the sign-off of that layout, which met both goals and
 failed only because the pending list still named them. Run 14 is the same C layout at the release
-bars, SIGNOFF PASS, and the layout that is handed over now; two of C's own clock bounds are still
-missed. The C runs' hold figures
+bars, SIGNOFF PASS; two of C's own clock bounds were still missed. Run 15 holds the trials
+that brought C's clock insertion and macro skew within those bounds and two layouts: a, signed
+off but over the hold-buffer bound (2,315), and b, the layout that is handed over now, signed
+off with every own check passing (recorded run; its release run was stopped after six minutes). The C runs' hold figures
 are at 60 ps of uncertainty, and their global-route overflow was not read. Each run has its record
 in ``NN_name.rst``.

@@ -21,54 +21,58 @@ check passed. That is run 08 in `runs/`, and the figures below come from it. Sla
 SRAMs rest on their typical-only views, so those figures and the power and IR figures are
 estimates.
 
-## C stepping: signed off, not yet released
+## C stepping: signed off with the record check, release 1.1 not yet declared
 
 The C stepping is a new clock tree and routing of the same netlist in A's abstract (same outline,
 pins, macros and power grid), built by `make layout-c`. Its layout, built by the flow of commit
-`1c16ea1`, is signed off: `signoff run signoff/neckar_ciu_c.toml --release` gave SIGNOFF PASS with
-31 checks passed, both power goals met (10.54 mW of clock power against 11.0, 99.11 mW in all
-against 100.0) and the record check passing (run 14, on the layout whose figures run 13 gives). Two
-of C's own clock bounds are missed and listed in `signoff/pending`: the latest `clk` sink at
-3.741 ns at ss against 3.5, and bank b3's read clock pin 0.603 ns after its capture registers
-against 0.5 (run 13, `make own-checks-c`). Release 1.1 needs the own checks to pass, so it is not
-declared, and `make signoff` was not run from a clean checkout with this flow; its own checks would
-fail on those two bounds. `make signoff` from a clean checkout of commit `eddea14` (run 12) signed
-off A and B again at the release bars, SIGNOFF PASS with release 1.0's figures. Release 1.0 of A and
-B stands as above. The picture of the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
+`6218281`, is signed off: `signoff run signoff/neckar_ciu_c.toml --record` gave SIGNOFF PASS
+(run 15); a `--release` run of the same layout was started and stopped by hand after six minutes,
+with every check up to then passing, because the session ran out of time, so this layout is not yet
+signed off at the release bars. It meets both power goals (10.52 mW of clock power against
+11.0, 98.86 mW in all against 100.0) and every own check of C passes (run 15, `make own-checks-c`
+steps): the latest `clk` sink at 3.393 ns at ss against 3.5, macro clock pins within 0.304 ns of
+their capture registers against 0.5, 1,158 hold buffers against 2,000, scan shift through all eight
+chains, and equivalence with the RTL. Release 1.1 is declared only from one `make signoff` of a
+clean checkout that builds and signs off A, B and C at the release bars with the own checks; that
+run (about four and a half hours here, each sign-off about an hour) has not been made with this
+flow. `make signoff` from a clean checkout of commit `eddea14` (run 12) signed off A and B again
+at the release bars, SIGNOFF PASS with release 1.0's figures. Release 1.0 of A and B stands as
+above. The picture of the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
 
 ## Targets and results
 
-| target | specification | A stepping (run 08) | B stepping (run 08) | C stepping (runs 13, 14) |
+| target | specification | A stepping (run 08) | B stepping (run 08) | C stepping (run 15) |
 |---|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.438 ns (det_ready input) |
-| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.076 ns at 60 ps |
+| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) |
+| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps |
 | ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met |
-| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.43 ns, hold +0.076 ns at 60 ps |
+| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.75 ns, hold +0.060 ns at 60 ps |
 | pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met |
 | detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met |
 | ring ports, north | 25 ns in and out | met | met | met |
 | maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) |
-| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.77% |
+| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.85% |
 | ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  |
 | outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) |
 | routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean |
-| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.36% (6.4 mV) at 99 mW |
+| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.35% (6.4 mV) at 99 mW |
 | throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL |
 | cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  |
-| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.54 mW |
-| C: total power, workload | at most 100.0 mW | | 104.20 mW | 99.11 mW |
-| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | **3.741 ns, missed** (mean 3.236) |
+| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.52 mW |
+| C: total power, workload | at most 100.0 mW | | 104.20 mW | 98.86 mW |
+| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | 3.393 ns (mean 2.991) |
 | C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 |
-| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,077 |
-| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | **0.603 ns, missed** (bank b3) |
+| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,158 |
+| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | 0.304 ns |
 
-Nothing of A and B is open. `signoff/pending` lists the two misses of the C stepping; the
-weaknesses that remain are listed below.
+Nothing is open: `signoff/pending` is gone, since C now meets its own bounds. The weaknesses
+that remain are listed below.
 
 ## Hand-off views
 
-Three revisions are handed over; C is signed off but misses two of its own clock bounds. The
-integration notes describe the views, the clock insertion delay, C's spare cells and the pins.
+Three revisions are handed over; C is signed off and meets its own bounds, but is not yet released
+(above). The integration notes describe the views, the clock insertion delay, C's spare cells and
+the pins.
 
 | revision | built by | views by | folder |
 |---|---|---|---|
@@ -115,17 +119,15 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 
 ## Open items and known weaknesses
 
-- C's clk insertion delay is 3.741 ns at ss against its own bound of 3.5 ns (mean 3.236 ns, run 13;
-  3.588 in run 11). The latest sinks are gated capture registers of the read fabric, under a gate,
-  a buffer beside it and a leaf, and every level above them takes 0.35 to 0.65 ns at ss on the long
-  wires across the die. Lifting gated branches by a level (run 13, trials t19 and t21) put macro
-  clock pins up to 1.0 ns off their capture registers. A faster trunk was not tried.
-- C's bank b3 read clock pin lies 0.603 ns after its capture registers at ss (a3: 0.505) against
-  the own bound of 0.5, which protects the bank read path's margin; sign-off's setup check of that
-  path passes. The balancing ties a macro to its capture registers only through the medians of
-  their levels; three fixes tried in run 13 (trials t21 to t23) did not bring it within the bound.
-  A trial after run 14 with the upper levels grouped to 0.18 pF (t25) read 0.346 ns at the same
-  total power, with the latest sink still at 3.727 ns; it was not signed off.
+- C's latest `clk` sink is 3.393 ns at ss against its bound of 3.5 (run 15). Routing moves that
+  figure by about 0.1 ns either way (run 15, trials t34 and t35), so a later change of C's tree or
+  routing can put it over again; the trim works on placement estimates at 3.50 ns, not on extracted
+  wires.
+- C's tree is balanced for the staged and active configuration words by a rule that names them
+  (`tree(hold_align)` in `flow/settings_c.tcl`); other register groups that load each other through
+  short paths get no such alignment and rely on hold repair. The staged words' mean arrival at
+  the fast corner rose from 1.263 to 1.303 ns on placement estimates, short of the active groups'
+  1.337 ns, where the slow-corner limit stopped it, and 893 functional hold buffers remain (run 15).
 - C draws the registers of each ungated leaf half their way towards the leaf before legalization,
   which took 1.1 mW off the clock tree for 0.6 mW more in registers and logic, and moved some cells
   far (195 um at most). Hold buffers rose from 449 to 1,077 (bound 2,000).
