@@ -95,7 +95,7 @@ order, and `check.txt`, the result of the view check. `make handoff` builds all 
 | `flow/` | one layout script per stage: floorplan, scan, grid, placement, clock tree, routing, finish; the C stepping's own clock tree, spare cells and settings (`stepping_c.mk` drives them) |
 | `eco/` | the B stepping's timing ECO on the routed A database |
 | `scripts/` | own checks (floorplan and scan targets, reset X check, scan shift, clock tree, hold buffers, hand-off views), the path report and the pictures |
-| `signoff/` | sign-off configurations of the three revisions, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of the three revisions and the locked limits (no pending list while nothing is open) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, pictures and report excerpts |
 | `tools/` | tool-specific make includes and scripts, with versions and which tool runs each step |
