@@ -97,8 +97,8 @@ $(HANDOFF_BUILD)/%/$(DESIGN).lef $(HANDOFF_BUILD)/%/$(DESIGN).v $(HANDOFF_BUILD)
 PATHS_BUILD := $(BUILD)/checks/paths
 PATHS_MODES := func shift
 
-.PHONY: paths paths-a paths-b
-paths: paths-a paths-b
+.PHONY: paths paths-a paths-b paths-c
+paths: paths-a paths-b paths-c
 
 # $(1): revision, $(2): database, $(3): SDC prefix
 define paths_rule
@@ -114,3 +114,4 @@ paths-$(1): $(call HANDOFF_VIEWS,$(2)) scripts/path_report.tcl
 endef
 $(eval $(call paths_rule,a,A,$(DESIGN)))
 $(eval $(call paths_rule,b,B,$(DESIGN)_b))
+$(eval $(call paths_rule,c,C,$(DESIGN)_b))
