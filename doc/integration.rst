@@ -12,13 +12,14 @@ design, floorplan and budgets in the specification.
 Status
 ======
 
-This is release 1.0 of the block. The RTL is frozen at commit ``6e01ed5``
-and the outline at 3,076.48 by 2,197.76 um. The A and B steppings are signed
-off at the release bars (SIGNOFF PASS) by one ``make signoff`` from a clean
-checkout. The C stepping is signed off on its own and meets the project's own
-bounds (run 15), but it is not released until one ``make signoff`` from a clean
-checkout has built and signed off all three revisions, as the README says. The
-README gives the commit and the run that made each figure.
+This is release 1.1 of the block. The RTL is frozen at commit ``6e01ed5``
+and the outline at 3,076.48 by 2,197.76 um. The A, B and C steppings are
+signed off at the release bars (SIGNOFF PASS) by one ``make signoff`` from a
+clean checkout of commit ``47e5041`` (run 16), which also ran the own checks
+and wrote the hand-off views of all three. C has A's abstract and can replace B
+without a change to the chip floorplan; its timing views and clock insertion
+delays differ (section Clock insertion delay). The README gives the commit and
+the run that made each figure.
 
 Clocks
 ======
@@ -213,6 +214,11 @@ takes B's place in the chip floorplan unchanged. Its timing models differ:
 the clock arcs are about 1.9 ns shorter at ss, and the chip's clock balance and
 timing must be redone with C's Liberty and SPEF views. C uses B's constraints
 (1.0 ns transition, 60 ps hold uncertainty).
+
+On C's hand-off SPEF the flow's timer reads about 0.1 ns less setup margin than
+sign-off: +0.320 ns on a register path of the interpolator against sign-off's
++0.435 ns (run 16, ``make paths-c``). Chip timing that reads C's SPEF should
+expect that figure, not sign-off's. On A the two agree (+0.643 ns, run 08).
 
 Spare cells
 -----------

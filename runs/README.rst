@@ -30,6 +30,9 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 14_signoff_c_release   sign-off  +0.438   0        +0.076    not read 0     599,038
 15_c_clock_insertion a sign-off  +0.414   0        +0.050    not read 0     596,112
 15_c_clock_insertion b sign-off  +0.435   0        +0.060    not read 0     591,120
+16_release_1_1 (A)     sign-off  +0.643   0        +0.147    not read 0     606,828
+16_release_1_1 (B)     sign-off  +0.643   0        +0.118    not read 0     606,961
+16_release_1_1 (C)     sign-off  +0.435   0        +0.060    not read 0     591,120
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -52,6 +55,9 @@ failed only because the pending list still named them. Run 14 is the same C layo
 bars, SIGNOFF PASS; two of C's own clock bounds were still missed. Run 15 holds the trials
 that brought C's clock insertion and macro skew within those bounds and two layouts: a, signed
 off but over the hold-buffer bound (2,315), and b, the layout that is handed over now, signed
-off with every own check passing (recorded run; its release run was stopped after six minutes). The C runs' hold figures
+off with every own check passing (recorded run; its release run was stopped after six minutes).
+Run 16 is release 1.1: one ``make signoff`` from a clean checkout of ``47e5041``, A, B and C at
+the release bars, SIGNOFF PASS on each, every own check and view check passing, and C's layout
+the same as run 15's second. The C runs' hold figures
 are at 60 ps of uncertainty, and their global-route overflow was not read. Each run has its record
 in ``NN_name.rst``.

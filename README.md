@@ -10,38 +10,35 @@ four 512x32 banks and a 256x32 table. One lane processes one hypothesis of a pla
 
 ![neckar_ciu layout](runs/neckar_ciu.png)
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block, the design of commit `4a967ef` (RTL frozen at `6e01ed5` and not
-changed since). Later commits add the C stepping and change no result of A or B: the A layout rebuilt from commit `9c6f08c` has the same DEF and netlist, byte for byte, as before. `make signoff` from a clean checkout of that commit with an empty build folder
-rebuilt the A layout, signed it off, made the B stepping by the ECO, signed that off, and ran the
-own checks, the hand-off views and the path report. Both sign-off runs used the release bars
-(`--release`, nothing open) and ended in SIGNOFF PASS with the record check passing, and every own
-check passed. That is run 08 in `runs/`, and the figures below come from it. Slacks through the
-SRAMs rest on their typical-only views, so those figures and the power and IR figures are
-estimates.
-
-## C stepping: signed off with the record check, release 1.1 not yet declared
+This is release 1.1 of the block: the A, B and C steppings of the design of commit `47e5041` (RTL
+frozen at `6e01ed5` and not changed since). `make signoff` from a clean checkout of that commit,
+with an empty build folder and the locked limits beside it, rebuilt the A layout and signed it off,
+made the B stepping by the ECO and signed it off, built the C layout on A's placement and signed it
+off, then ran the own checks of all three, wrote their hand-off views and the path report of A and
+B. All three sign-off runs used the release bars (`--release`, nothing open) and ended in SIGNOFF
+PASS with the lock and record checks passing, and every own check and view check passed; the
+command ended with exit 0 after 3 h 53 min. That is run 16 in `runs/`, and the figures below come
+from it (they equal those of run 08 for A and B and of run 15 for C, whose layouts it rebuilt byte
+for byte). The path report of C was added after that run (commit `c3d35e6`) and run on the same
+build. Slacks through the SRAMs rest on their typical-only views, so those figures and the power
+and IR figures are estimates.
 
 The C stepping is a new clock tree and routing of the same netlist in A's abstract (same outline,
-pins, macros and power grid), built by `make layout-c`. Its layout, built by the flow of commit
-`6218281`, is signed off: `signoff run signoff/neckar_ciu_c.toml --record` gave SIGNOFF PASS
-(run 15); a `--release` run of the same layout was started and stopped by hand after six minutes,
-with every check up to then passing, because the session ran out of time, so this layout is not yet
-signed off at the release bars. It meets both power goals (10.52 mW of clock power against
-11.0, 98.86 mW in all against 100.0) and every own check of C passes (run 15, `make own-checks-c`
-steps): the latest `clk` sink at 3.393 ns at ss against 3.5, macro clock pins within 0.304 ns of
-their capture registers against 0.5, 1,158 hold buffers against 2,000, scan shift through all eight
-chains, and equivalence with the RTL. Release 1.1 is declared only from one `make signoff` of a
-clean checkout that builds and signs off A, B and C at the release bars with the own checks; that
-run (about four and a half hours here, each sign-off about an hour) has not been made with this
-flow. `make signoff` from a clean checkout of commit `eddea14` (run 12) signed off A and B again
-at the release bars, SIGNOFF PASS with release 1.0's figures. Release 1.0 of A and B stands as
-above. The picture of the C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
+pins, macros and power grid), built by `make layout-c`. It meets both power goals (10.52 mW of
+clock power against 11.0, 98.86 mW in all against 100.0) and every own bound of C: the latest
+`clk` sink at 3.393 ns at ss against 3.5, macro clock pins within 0.304 ns of their capture
+registers against 0.5, 1,158 hold buffers against 2,000, eight cells from the pin to any sink
+against ten, scan shift through all eight chains, and equivalence with the RTL. The picture of the
+C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
+
+Release 1.0 (A and B, commit `4a967ef`, run 08) stands: its layouts are the same, byte for byte,
+as release 1.1's A and B.
 
 ## Targets and results
 
-| target | specification | A stepping (run 08) | B stepping (run 08) | C stepping (run 15) |
+| target | specification | A stepping (runs 08, 16) | B stepping (runs 08, 16) | C stepping (runs 15, 16) |
 |---|---|---|---|---|
 | core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) |
 | hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps |
@@ -70,8 +67,7 @@ that remain are listed below.
 
 ## Hand-off views
 
-Three revisions are handed over; C is signed off and meets its own bounds, but is not yet released
-(above). The integration notes describe the views, the clock insertion delay, C's spare cells and
+Three revisions are handed over, all three in release 1.1. The integration notes describe the views, the clock insertion delay, C's spare cells and
 the pins.
 
 | revision | built by | views by | folder |
@@ -135,8 +131,12 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   run 13); keeping it to failing paths would need a change to A's routing script, which stays as
   released. Power recovery of the logic after the tree stage (run 13, trial t3) resized nothing.
 - The new hook of C's tree stage (`tools/hooks/cts_setup_repair.tcl`) is among the files that A's
-  and C's routing stages hash, so a build folder from before rebuilds A's routing. A's routing
-  script does not call that hook; A was not rebuilt after it was added.
+  and C's routing stages hash, so a build folder from before it rebuilds A's routing. A's routing
+  script does not call that hook, and the A DEF of run 16 is the same, byte for byte, as before.
+- On C's hand-off SPEF the flow's timer reads the worst setup path at +0.320 ns (an interpolator
+  register path), about 0.1 ns under sign-off's +0.435 ns, and the worst hold at +0.079 ns against
+  sign-off's +0.060 ns (run 16, `make paths-c`). On A the two agree. The cause was not looked into;
+  chip timing on C's views sees the smaller setup margin.
 - The power figures of C's trials come from an estimate (`scripts/power_estimate.tcl`) that reads
   the workload activity of an earlier sign-off run; it read 5% above sign-off on run 11's layout.
 - The hold repair of the flow pads ends that meet hold narrowly whenever its margin is zero or more
