@@ -58,7 +58,8 @@ The same layouts
 The layouts repeat exactly at the fixed thread counts. The A DEF of this run
 is the same, byte for byte, as the work tree's and run 12's (MD5
 ``c6d43f6b...``), so the hook file that the C stepping added to the inputs of
-A's routing stage changed nothing in A. The C DEF is the same as the DEF of
+A's routing stage changed nothing in A. The B DEF is the same as run 12's
+(``36097d02...``). The C DEF is the same as the DEF of
 run 15's second layout (MD5 ``236d5b40...``), which the README and the
 integration notes describe.
 

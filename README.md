@@ -20,7 +20,7 @@ off, then ran the own checks of all three, wrote their hand-off views and the pa
 B. All three sign-off runs used the release bars (`--release`, nothing open) and ended in SIGNOFF
 PASS with the lock and record checks passing, and every own check and view check passed; the
 command ended with exit 0 after 3 h 53 min. That is run 16 in `runs/`, and the figures below come
-from it (they equal those of run 08 for A and B and of run 15 for C, whose layouts it rebuilt byte
+from it (they equal those of run 08 for A and B and of run 15 for C, whose layout it rebuilt byte
 for byte). The path report of C was added after that run (commit `c3d35e6`) and run on the same
 build. Slacks through the SRAMs rest on their typical-only views, so those figures and the power
 and IR figures are estimates.
@@ -33,8 +33,8 @@ registers against 0.5, 1,158 hold buffers against 2,000, eight cells from the pi
 against ten, scan shift through all eight chains, and equivalence with the RTL. The picture of the
 C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
 
-Release 1.0 (A and B, commit `4a967ef`, run 08) stands: its layouts are the same, byte for byte,
-as release 1.1's A and B.
+Release 1.0 (A and B, commit `4a967ef`, run 08) stands: release 1.1's A and B have every sign-off
+figure of run 08, A's DEF is the same, byte for byte, as the work tree's, and B's as run 12's.
 
 ## Targets and results
 
