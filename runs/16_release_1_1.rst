@@ -151,7 +151,13 @@ extraction:
 Sign-off reads the worst setup path of C as +0.435 ns (the ``det_ready``
 input) and its worst hold as +0.060 ns; the flow's timer on the hand-off SPEF
 reads a register path of the interpolator 0.115 ns lower and the worst hold
-0.019 ns higher. The route-stage figures of run 15's trials showed the same
+0.019 ns higher. Sign-off's own table of endpoint slacks (its timing folder)
+gives that interpolator endpoint +0.550 ns, so on that one path the two timers
+differ by 0.230 ns; in the flow's report the launch and capture clock arrivals
+(2.679 and 2.426 ns with the 5% derates) cancel against 0.255 ns of
+reconvergence credit, and about 10 ns of the path is data cells (four full
+adders of 0.8 to 1.2 ns). The same endpoint reads +1.218 ns in A's sign-off,
+so C's placement (its registers drawn towards their leaves) lengthened it. The route-stage figures of run 15's trials showed the same
 setup gap (the flow about 0.1 ns under sign-off). So a timer reading C's
 hand-off SPEF sees about 0.1 ns less setup margin than the sign-off run shows;
 on A, the path report and sign-off gave the same +0.643 ns (run 08). The cause

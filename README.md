@@ -134,9 +134,10 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   and C's routing stages hash, so a build folder from before it rebuilds A's routing. A's routing
   script does not call that hook, and the A DEF of run 16 is the same, byte for byte, as before.
 - On C's hand-off SPEF the flow's timer reads the worst setup path at +0.320 ns (an interpolator
-  register path), about 0.1 ns under sign-off's +0.435 ns, and the worst hold at +0.079 ns against
-  sign-off's +0.060 ns (run 16, `make paths-c`). On A the two agree. The cause was not looked into;
-  chip timing on C's views sees the smaller setup margin.
+  register path, which sign-off reads at +0.550 ns), under sign-off's worst of +0.435 ns, and the
+  worst hold at +0.079 ns against sign-off's +0.060 ns (run 16, `make paths-c`). On A the two
+  agree within 6 ps on the worst path. The cause was not looked into; chip timing on C's views sees
+  the smaller setup margin.
 - The power figures of C's trials come from an estimate (`scripts/power_estimate.tcl`) that reads
   the workload activity of an earlier sign-off run; it read 5% above sign-off on run 11's layout.
 - The hold repair of the flow pads ends that meet hold narrowly whenever its margin is zero or more
