@@ -216,8 +216,9 @@ timing must be redone with C's Liberty and SPEF views. C uses B's constraints
 (1.0 ns transition, 60 ps hold uncertainty).
 
 On C's hand-off SPEF the flow's timer reads about 0.1 ns less setup margin than
-sign-off: +0.320 ns on a register path of the interpolator against sign-off's
-+0.435 ns (run 16, ``make paths-c``). Chip timing that reads C's SPEF should
+sign-off: +0.320 ns on a register path of the interpolator, which sign-off
+reads at +0.550 ns, against sign-off's worst of +0.435 ns (run 16, ``make
+paths-c``). Chip timing that reads C's SPEF should
 expect that figure, not sign-off's. On A the two agree (+0.643 ns, run 08).
 
 Spare cells
