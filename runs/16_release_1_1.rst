@@ -163,6 +163,9 @@ hand-off SPEF sees about 0.1 ns less setup margin than the sign-off run shows;
 on A, the path report and sign-off gave the same +0.643 ns (run 08). The cause
 was not looked into.
 
+Sign-off's RTL comparison passed in all three runs and left, by its notes,
+455 of 37,785 compare points to random cycles on A, 586 on B and 454 on C.
+
 What it means
 -------------
 

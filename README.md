@@ -162,10 +162,12 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   generator, each left without its reset). Each differs from the design only in the first cycles of
   a reset shorter than the specified minimum, so no specified input shows it; this rests on
   reasoning and on runs, not on a proof. The mutant check passes with 29 of 30 and 18 of 20.
-- Sign-off's RTL comparison leaves 455 of 37,785 compare points (in the FFT's first twiddle
-  multiplier) to 20,000 random cycles. Our own equivalence step proves the placed and the routed A
-  netlists and the B netlist equal to the RTL with no open compare point, with `scan_en` held at 0,
-  glitches on clocks and resets not looked for and the macros compared at their pins (run 08).
+- Sign-off's RTL comparison leaves compare points to 20,000 random cycles: in run 16, 455 of 37,785
+  on A and 454 on C (in the FFT's first twiddle multiplier) and 586 on B (the configuration's
+  register read data among them). Our own equivalence step proves the placed and the routed A
+  netlists, the B netlist and the routed C netlist equal to the RTL with no open compare point, with
+  `scan_en` held at 0, glitches on clocks and resets not looked for and the macros compared at their
+  pins (runs 08 and 16).
 - The SRAM macros have typical-only timing and power views. Every path through them, and the power
   and IR figures, are estimates; the DRC deck treats the macros as black boxes and did not check
   density.
