@@ -62,13 +62,15 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 3600
+# the RTL that the netlist must equal; a patched stepping names its own copy here
+EQUIV_RTL ?= $(SYNTH_RTL)
 
 equiv: $(EQUIV_NETLIST) tools/equiv.yaml.in
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/reference $(EQUIV_DIR)/netlist
 	gatesyn ref --top $(SYNTH_TOP) --lib $(SYNTH_CELL_LIB) --lib $(SYNTH_BANK_LIB) --lib $(SYNTH_TABLE_LIB) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/reference/findings.txt \
-	  -o $(EQUIV_DIR)/reference/$(SYNTH_TOP).v $(SYNTH_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
+	  -o $(EQUIV_DIR)/reference/$(SYNTH_TOP).v $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -n 40 $(EQUIV_DIR)/reference.log; exit 1; }
 	perl -0pe 's/(module\s+$(SYNTH_TOP)\s*\([^;]*?)(?:\bscan_out\s*,\s*|,\s*scan_out\s*(?=\)))/$$1/s; s/\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/netlist/$(SYNTH_TOP).v
