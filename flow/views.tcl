@@ -5,7 +5,26 @@ set database $::env(VIEWS_DB)
 set out_dir $::env(VIEWS_OUT)
 set step $::env(VIEWS_STEP)
 set corner $::env(VIEWS_CORNER)
+set thread_count [expr {[info exists ::env(VIEWS_THREADS)] ? $::env(VIEWS_THREADS) : 1}]
+set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 file mkdir $out_dir
+
+# wires of one corner
+# The corner step runs this step in OpenROAD on a DEF of the layout, because OpenROAD cannot read
+# the router's database. The cut resistances come from the kit's technology LEF, since the database
+# holds the estimate values of the layer file (via3 0.38 ohm against 3.41).
+if {$step eq "extract"} {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_def $::env(VIEWS_DEF)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $wire(rules_dir)/rules.openrcx.sky130A.$rules.calibre
+  write_spef $out_dir/${design}_$corner.spef
+  exit
+}
 
 # One corner a session. A timing model written with several corners loaded can take the slow
 # corner's clock-to-output for every view, which hides hold misses at the top.
@@ -14,17 +33,29 @@ foreach lib $macro_libs {
   read_liberty $lib
 }
 read_db $database
-set_thread_count [expr {[info exists ::env(VIEWS_THREADS)] ? $::env(VIEWS_THREADS) : 1}]
+set_thread_count $thread_count
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 
 if {$step eq "corner"} {
   # wires of this corner
-  set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $wire(rules_dir)/rules.openrcx.sky130A.$rules.calibre
-  write_spef $out_dir/${design}_$corner.spef
+  # The SPEF comes from OpenROAD's extractor, the one that sign-off runs. With the same rules the
+  # router's own extraction reads about 8% more wire capacitance, which put the interpolator's adder
+  # paths 0.17 ns (A) and 0.23 ns (C) under sign-off.
+  set def_file $out_dir/${design}_$corner.def
+  write_def $def_file
+  file mkdir $out_dir/logs
+  set extract_log $out_dir/logs/extract_$corner.log
+  set ::env(VIEWS_STEP) extract
+  set ::env(VIEWS_DEF) $def_file
+  set extractor [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set script [file normalize [info script]]
+  if {[catch {exec $extractor -no_splash -no_init -threads $thread_count -exit $script \
+      > $extract_log 2>@1}]} {
+    error "extraction of $corner failed, see $extract_log"
+  }
+  file delete $def_file
   read_spef $out_dir/${design}_$corner.spef
 
   # timing model of the functional mode
@@ -38,7 +69,7 @@ if {$step eq "corner"} {
   exit
 }
 if {$step ne "abstract"} {
-  error "VIEWS_STEP is corner or abstract, not $step"
+  error "VIEWS_STEP is corner, extract or abstract, not $step"
 }
 
 # abstract
