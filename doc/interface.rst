@@ -284,7 +284,18 @@ writes a staged register again.
    3      ``TABLE_REFUSED``       0       sticky, a table access was refused, write 1 to clear
    4      ``READING``             0       a plane is in the reading set
    5      ``WRITE_FULL``          0       the writing set is full and waiting
+   6      ``OUTPUT_STALL``        0       sticky, a due cell start was held because the output queue had no
+                                          room for the cell, write 1 to clear (C1 stepping on, 0 before)
    =====  ======================  ======  ===================================================================
+
+``OUTPUT_STALL`` is set when a start decision (frame position 30) finds a
+cell due and no room for it in the output queue. It is set at the end of the
+next cycle (frame position 31), so a status read that the core makes from frame
+position 0 of the next frame on returns 1. The specification
+defines a due cell and the room (section Throughput and the output queue). The
+bit never sets while ``det_ready`` is high all the time. Like
+``FRAMING_ERROR`` and ``TABLE_REFUSED`` it is cleared by the core reset and
+kept by a ring reset.
 
 Outcomes of meeting requests
 ============================
@@ -328,8 +339,19 @@ the specification, section Configuration, commit and run.
    ``det_ready`` low in the middle of a cell      The lane completes the cell into the output queue, which has room for
                                                   it by construction, and the output register holds its word. No new
                                                   cell starts until the queue has room for one.
-   ``FRAMING_ERROR`` or ``TABLE_REFUSED`` set     The bit stays set, because setting wins over clearing.
-   and cleared in the same cycle
+   ``FRAMING_ERROR``, ``TABLE_REFUSED`` or        The bit stays set, because setting wins over clearing.
+   ``OUTPUT_STALL`` set and cleared in the same
+   cycle
+   due cell start with no room in the output      The start waits for the next start decision with room. From the C1
+   queue                                          stepping on, ``OUTPUT_STALL`` is set at the end of the cycle after
+                                                  the decision (frame position 31) and stays set, whatever later
+                                                  decisions find, until it is cleared.
+   core reset while ``OUTPUT_STALL`` is set       The bit is cleared. In the first status read after the reset it
+                                                  reads 0 (the word is 0x00000001, ``STOPPED`` alone), because
+                                                  ``RUN`` is 0 after a core reset and no start is due until software
+                                                  sets it again.
+   ring reset while ``OUTPUT_STALL`` is set       The bit is kept, and a start held during the ring reset still sets
+                                                  it. In the first status read after the ring reset it reads 1.
    request to node 3 while the core is in reset   Reply ``CORE_IN_RESET`` with read data zero, and no access.
    request soon after a core reset                The ring side sees the core reset through a synchronizer, so a
                                                   request that reaches the node within 4 ``ring_clk`` cycles after

@@ -370,6 +370,18 @@ its own 11 words on top of the words stored in the queue and the words still
 owed by the cells already started. The lane then always has somewhere to put
 its output, and the FFT never stalls in mid-transform.
 
+From the C1 stepping on, a start that waits for room is reported to software.
+A cell is due at a start decision when it is the next cell of the current
+hypothesis, the first cell of the plane's next hypothesis with ``RUN`` at 1, or
+the first cell of a new plane with ``RUN`` at 1 and the next set full. When a
+due cell finds no room in the queue, its start waits for a later decision, and
+``STATUS.OUTPUT_STALL`` is set at the end of frame position 31, the cycle in
+which the cell would have started. The bit therefore reads 1 from frame
+position 0 of the next frame on, and stays set until software writes 1 to it. With ``det_ready``
+high all the time the bit never sets, because 11 words per cell leave the
+queue in 11 of the 32 cycles of a frame and the depth derived below holds the
+credit of every cell in flight. The A, B and C steppings have no such bit.
+
 The queue depth follows from how long a cell holds its credit. The credit is
 checked at the start decision, four cycles before ``R``. The last word of the
 cell is written at ``R + L + 31`` and leaves the queue one cycle later at the
@@ -1068,3 +1080,29 @@ usual slew and hold margins. Before the A freeze we counted the instances that
 a repair at the B limits would touch on the routed A database of the frozen
 RTL: 25 of 48,201 (16 added, 9 resized), or 0.05% against the cap of 1,446.
 Only 111 pins lay over 1.0 ns, and hold at 60 ps still met everywhere.
+
+C1 stepping
+-----------
+
+The C1 stepping is a functional change made in the metal and via layers alone,
+on the spare cells that the C stepping carries. C's base layers are kept: no
+cell is added, removed, moved or resized, and taps, fill, macros, the power
+grid, met5, the pins and the outline stay as they are. The change adds one
+sticky status bit, ``STATUS.OUTPUT_STALL`` (see Throughput and the output
+queue, and the interface specification, section Register map), which tells
+system software that detector back-pressure has held a cell start, because a
+dwell whose output ran late gives the tracker stale detections.
+
+The RTL change is a patch in ``eco/c1/`` that the build applies to a copy of
+the frozen RTL and testbench. The address generator exports the held start
+(``cell_held``, a start decision with a due cell and no room), and the
+configuration block keeps it in ``output_stall_seen``, a register on the core
+reset that is cleared by a status write with bit 6 set, setting winning over
+clearing. The held start is taken one cycle after the decision, from a
+registered copy of the decision with a due cell (``start_due``) and the
+registered start (``start_pending``), because the room decision is made by a
+small gate far from any spare cell. The metal-only patch maps that logic onto spare gates and one spare
+flop (integration notes, section Spare cells). C1 must meet every target that
+C meets: the release sign-off bars, clock power at most 11.0 mW, power at most
+100.0 mW, at most 2,000 hold buffers, C's clock bounds and no new setup
+violation at ss.
