@@ -162,4 +162,5 @@ eco-estimate: scripts/eco_estimate.tcl
 
 include eco/eco.mk
 include stepping_c.mk
+include eco/c1.mk
 include views.mk

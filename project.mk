@@ -1,6 +1,6 @@
 # Project checks, continuous integration and sign-off
 
-.PHONY: model-check equiv-placed equiv-routed ci signoff signoff-a signoff-b signoff-c own-checks handoff
+.PHONY: model-check equiv-placed equiv-routed ci signoff signoff-a signoff-b signoff-c signoff-c1 own-checks handoff
 
 # reference model and its generated cases
 model-check:
@@ -35,6 +35,7 @@ own-checks:
 	$(MAKE) equiv-routed
 	$(MAKE) eco-equiv
 	$(MAKE) -k own-checks-c
+	$(MAKE) -k own-checks-c1
 
 # The release bars (--release: nothing may be open) apply to make signoff; signoff-a and signoff-b
 # alone take the working bars unless SIGNOFF_FLAGS says otherwise.
@@ -49,12 +50,24 @@ signoff-b: eco
 signoff-c: layout-c
 	signoff run signoff/neckar_ciu_c.toml $(SIGNOFF_FLAGS)
 
-# The three revisions from a clean checkout, then the own checks. Each run starts only after
-# the one before has ended, since one run takes most of the machine's memory.
+signoff-c1: eco-c1 synth-c1
+	signoff run signoff/neckar_ciu_c1.toml $(SIGNOFF_FLAGS)
+
+# The four revisions from a clean checkout, then the own checks. A sign-off run of this block
+# peaks at about 20 GB, so two run side by side where the machine has the memory for both, and
+# one at a time otherwise. The used memory is sampled meanwhile, and its peak is printed.
+SIGNOFF_JOBS ?= $(shell awk '/^MemTotal/ { print ($$2 > 44000000) ? 2 : 1 }' /proc/meminfo)
+
 signoff:
-	$(MAKE) signoff-a SIGNOFF_FLAGS=--release
-	$(MAKE) signoff-b SIGNOFF_FLAGS=--release
-	$(MAKE) signoff-c SIGNOFF_FLAGS=--release
+	$(MAKE) layout eco layout-c eco-c1 synth-c1
+	@mkdir -p $(BUILD)/logs
+	@( while sleep 10; do free -m | awk '/^Mem:/ { print $$3 }'; done ) > $(BUILD)/logs/signoff_memory.txt & \
+	  sampler=$$!; status=0; \
+	  $(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target signoff-a signoff-b SIGNOFF_FLAGS=--release || status=1; \
+	  $(MAKE) -j$(SIGNOFF_JOBS) --output-sync=target signoff-c signoff-c1 SIGNOFF_FLAGS=--release || status=1; \
+	  kill $$sampler; \
+	  echo "sign-off runs: $(SIGNOFF_JOBS) at a time, peak used memory $$(sort -n $(BUILD)/logs/signoff_memory.txt | tail -1) MB"; \
+	  exit $$status
 	$(MAKE) own-checks
 	$(MAKE) handoff
 	$(MAKE) paths

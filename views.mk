@@ -2,7 +2,7 @@
 
 HANDOFF_BUILD := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_THREADS ?= 1
+HANDOFF_THREADS ?= 4
 HANDOFF_INPUTS := flow/views.tcl flow/settings.tcl \
   $(wildcard constraints/$(DESIGN)_*.sdc) $(MACRO_LIBS) $(MACRO_LEFS)
 
@@ -24,11 +24,17 @@ HANDOFF_GDS_C := $(C_BUILD)/$(DESIGN).gds
 HANDOFF_SDC_C := constraints/$(DESIGN)_b_func.sdc constraints/$(DESIGN)_b_shift.sdc
 HANDOFF_BUILT_BY_C := make layout-c
 
+# C1 stepping: the metal-only change on C's spare cells
+HANDOFF_DB_C1 := $(C1_BUILD)/$(DESIGN)_c1.odb
+HANDOFF_GDS_C1 := $(C1_BUILD)/$(DESIGN)_c1.gds
+HANDOFF_SDC_C1 := constraints/$(DESIGN)_b_func.sdc constraints/$(DESIGN)_b_shift.sdc
+HANDOFF_BUILT_BY_C1 := make eco-c1
+
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_BUILD)/$(1)/$(DESIGN), .gds .lef .v _power.v _func.sdc _shift.sdc \
   _detector_pins.txt $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-a handoff-b handoff-c
-handoff: handoff-a handoff-b handoff-c
+.PHONY: handoff handoff-a handoff-b handoff-c handoff-c1
+handoff: handoff-a handoff-b handoff-c handoff-c1
 
 # $(1): revision
 define handoff_check
@@ -44,6 +50,9 @@ handoff-b: $(call HANDOFF_VIEWS,B) scripts/check_views.py
 
 handoff-c: $(call HANDOFF_VIEWS,C) scripts/check_views.py
 	$(call handoff_check,C)
+
+handoff-c1: $(call HANDOFF_VIEWS,C1) scripts/check_views.py
+	$(call handoff_check,C1)
 
 # The views take each database as it stands and never start a layout or ECO run. The key holds
 # the digest of the database and the GDS, so the views are written again only when these change.
@@ -97,8 +106,8 @@ $(HANDOFF_BUILD)/%/$(DESIGN).lef $(HANDOFF_BUILD)/%/$(DESIGN).v $(HANDOFF_BUILD)
 PATHS_BUILD := $(BUILD)/checks/paths
 PATHS_MODES := func shift
 
-.PHONY: paths paths-a paths-b paths-c
-paths: paths-a paths-b paths-c
+.PHONY: paths paths-a paths-b paths-c paths-c1
+paths: paths-a paths-b paths-c paths-c1
 
 # $(1): revision, $(2): database, $(3): SDC prefix
 define paths_rule
@@ -115,3 +124,4 @@ endef
 $(eval $(call paths_rule,a,A,$(DESIGN)))
 $(eval $(call paths_rule,b,B,$(DESIGN)_b))
 $(eval $(call paths_rule,c,C,$(DESIGN)_b))
+$(eval $(call paths_rule,c1,C1,$(DESIGN)_b))

@@ -187,7 +187,8 @@ Scan
    functional mode          ``scan_en`` = 0 and ``test_mode`` = 0
    =======================  ==================================================
 
-All flops are scan flops, and the chains are stitched by location after
+All flops are scan flops (in C1 all but the two flops of the metal-only patch,
+section Spare cells), and the chains are stitched by location after
 placement, so their lengths come from the layout. In the released layout
 chains 0 to 6 hold 1,746 flops each and chain 7 holds
 163, so a full shift takes 1,746 cycles, about 70 us at 25 MHz. ``test_mode``
@@ -251,6 +252,63 @@ A metal-only fix finds the nearest group by the instance names
 ``spare_<group>_<index>`` (ties ``spare_<group>_<index>_tie_<pin>``), cuts the
 ties of the pins that it uses, and wires the spare's inputs and output on the
 metal layers.
+
+The C1 stepping
+---------------
+
+C1 is C with the ``OUTPUT_STALL`` status bit (interface specification, section
+Register map), made in the metal and via layers alone by ``make eco-c1``
+(``eco/eco_c1.tcl``) on C's routed database. Its cells, their places, fill,
+taps, macros, pins, outline and the met5 grid are C's, so the fab makes only
+the masks that the mask list of the C1 record names. It has C's abstract and
+constraints and takes C's place in the chip floorplan unchanged.
+
+The patch uses 14 spares in five groups, cuts their 24 input ties, and routes
+only the nets that it touches. Each existing net that it reads was taken from
+C's netlist, and the equivalence of the routed C1 netlist with the patched RTL
+proves what each one carries.
+
+.. table:: Spare cells used by C1
+
+   ======  =====================================  ================================================
+   group   cells                                  use
+   ======  =====================================  ================================================
+   31      ``inv_2``, ``dfrtp_2``, ``mux2_2``,    the decision with a due cell, registered
+           ``buf_4``                              (``u_address.start_due``), the held start
+                                                  against ``start_pending``, and its driver
+   22, 14  ``buf_4`` each                         repeaters on the 1.9 mm to the configuration
+                                                  block
+   10      ``buf_4``                              repeater of the status read strobe
+   6       two ``nand2_2``, two ``inv_2``,        the sticky bit (``u_config.output_stall_seen``)
+           ``a21oi_2``, ``o21ai_2``, ``dfrtp_2``   and its OR into bit 6 of the reply register
+   ======  =====================================  ================================================
+
+.. table:: Existing nets that the patch reads
+
+   ==============  ===============================================================
+   net             carries
+   ==============  ===============================================================
+   ``net3471``     inverted start decision with a due cell, the input of
+                   ``start_pending``'s D gate
+   ``net3850``     inverted ``u_address.start_pending``
+   ``_26228_``     completed write to ``STATUS``, the clear strobe of the
+                   other sticky bits
+   ``net2038``     ``reg_write_data[6]``
+   ``_24909_``     completed read of ``STATUS``
+   ``_25365_``     the old D input of ``u_config.reg_read_data[6]``
+   ==============  ===============================================================
+
+The two new flops are plain ``dfrtp_2`` spares, not scan flops, so they are
+on no chain and are the only flops of C1 outside the chains.
+``u_address.start_due`` is clocked by ``clk_leaf_1118_net`` and
+``u_config.output_stall_seen`` by ``clk_leaf_966_net``, the leaves of the
+nearest ``clk`` sinks, and both take the core reset from the buffer tree of
+their neighbours (``net5088`` and ``net3727``). In shift mode ``clk`` runs and
+the resets are held off, so both flops load whatever the shifting chains
+present to their logic, and ``OUTPUT_STALL`` may read 1 after a scan test until
+the next core reset. The scan test cannot set or observe the new logic, so its
+stuck-at faults (about 76, counted on the netlist) are covered by the
+functional testbench only.
 
 .. table:: Views of each revision
 
