@@ -439,3 +439,118 @@ C-R11 to C-R14 in run 13, and C-R15 and C-R16 in run 15.
        (0.85% of the cell area) in run 15's second layout, whose worst hold
        path in sign-off, again a copy path, reads +0.060 ns.
      - ``make hold-buffers-c``, sign-off hold at ff (run 15)
+
+Review of the C1 change
+=======================
+
+The ``OUTPUT_STALL`` change (specification, C1 stepping) was read against the
+requirements and the frozen design by a review that had no part in it: reset
+domains, the ring's one-transaction rule, hold on the new paths at ff with
+60 ps, and the clock leaves that gain a sink. It found no functional fault,
+and its findings are C1-R4 to C1-R9. C1-R1 to C1-R3 were found while the patch
+was mapped onto the spares, C1-R10 by the timer correlation on C's views, and
+C1-R11 by the testbench's author. Run 17 holds the layouts and figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - C1-R1
+     - The room decision comes from a small gate (``a211oi_1``) 0.25 mm from
+       the nearest spare. Taking the held start from it at the decision put
+       2.49 ns of transition on ``start_pending``'s D input, against the limit
+       of 1.0 ns.
+     - serious
+     - Fixed: the held start is taken one cycle later, from a registered copy
+       of the decision with a due cell (``start_due``, a spare flop) and the
+       registered start. The specification sets the bit at the end of frame
+       position 31, the RTL patch follows it.
+     - electrical report of ``make eco-c1``, sign-off electrical, testbench
+       set and clear sweep
+   * - C1-R2
+     - The address decode of ``STATUS`` exists only on an ``inv_1`` and a
+       ``nand2_1`` 0.25 mm from a spare, and either one read 1.22 to 1.37 ns
+       of transition once it reached the spare.
+     - serious
+     - Fixed: the patch takes the existing strobe of a completed status read
+       (``_24909_``) and repeats it with a spare buffer halfway.
+     - electrical report of ``make eco-c1``, sign-off electrical
+   * - C1-R3
+     - A multiplexer in front of ``u_config.reg_read_data[6]`` added 0.68 ns
+       to the ``ring_clk`` to ``clk`` path under its 11.1 ns maximum delay,
+       which then missed by 0.129 ns at ss.
+     - serious
+     - Fixed: the sticky bit is ORed in through an inverter and the quickest
+       pin of a spare OAI. The flow reads that path at +0.433 ns on sign-off's
+       extraction.
+     - sign-off slack at ss
+   * - C1-R4
+     - The ECO finds the existing nets by their generated names, so a C
+       database built otherwise could be patched on the wrong nets, which
+       only the equivalence check would show.
+     - minor
+     - Fixed: each named net is checked against its driver, and the stage
+       stops otherwise. C's layout rebuilds byte for byte (run 16).
+     - ``make eco-c1``, ``make equiv-c1``
+   * - C1-R5
+     - Both new flops must be on the core reset. The chosen reset nets were
+       traced through their buffers to the core reset multiplexer fed by
+       ``u_core_reset.stage2``, and neither reaches the ring reset.
+     - checked
+     - No change needed.
+     - reset X check of the patched RTL and of C1's netlist, testbench ring
+       reset cases
+   * - C1-R6
+     - ``clk_leaf_1118_net`` gains a sink 0.2 mm from its other sinks, and its
+       wire grows from 33.7 to 62.6 fF.
+     - minor
+     - Accepted: the clock report at ss still meets C's bounds (latest sink
+       3.396 ns against 3.5).
+     - ``make clock-report-c1`` at ss, tt and ff
+   * - C1-R7
+     - Frame position and the core cycle in which a ring access lands are not
+       visible at any port, so the testbench derives the decision cycle from
+       the detector's word 0 and searches for the write timing itself.
+     - minor
+     - Not fixed. The specification's pipeline table gives the latency that
+       the testbench uses, and the order of a status access against a
+       decision is otherwise free within the crossing's uncertainty.
+     - testbench set and clear sweep
+   * - C1-R8
+     - The two new flops are not scan flops, so the integration notes were
+       wrong to call every flop a scan flop, the bit may read 1 after a scan
+       test, and about 76 stuck-at faults of the patch are not covered by
+       scan.
+     - minor
+     - Fixed in the integration notes (sections Scan and Spare cells). The
+       coverage loss stays and is covered by the functional testbench.
+     - testbench runs on C1's netlist
+   * - C1-R9
+     - The testbench's ``output_stall`` run is not one of the twelve runs that
+       sign-off makes, which are all there can be.
+     - minor
+     - Kept: it runs the new sequence alone and is the run that shows the
+       failure on the frozen RTL and on C's netlist (run 17). The same checks
+       run inside ``backpressure``.
+     - run 17
+   * - C1-R10
+     - On C's hand-off SPEF the flow read the interpolator path 0.23 ns under
+       sign-off and hold at ff 19 ps over it, so an ECO judged with the flow
+       would be judged wrongly.
+     - serious
+     - Fixed: the hand-off views and the C1 ECO extract with OpenROAD's
+       extractor, as sign-off does. The router's own extraction had read 8%
+       more wire capacitance with the same rules.
+     - ``make paths-c``, ``make eco-c1`` against sign-off
+   * - C1-R11
+     - The set and clear sweep assumes that a status write takes as many core
+       cycles from its first ring word as a control write, and the cycle in
+       which a read first sees the bit is not checked exactly.
+     - minor
+     - Not fixed. Listed as a weakness of the testbench.
+     - none

@@ -28,7 +28,7 @@ C1_INPUTS := eco/eco_c1.tcl flow/antenna_check.tcl flow/views.tcl $(C_COMMON) $(
   $(C_SDC_FILES)
 
 .PHONY: eco-c1
-eco-c1: $(C1_OUTPUT).odb $(C1_OUTPUT).gds
+eco-c1: $(C1_OUTPUT).odb $(C1_OUTPUT).gds $(C1_OUTPUT).png
 
 $(C1_OUTPUT).odb $(C1_OUTPUT).def $(C1_OUTPUT).v &: $(C1_INPUTS)
 	@mkdir -p $(C1_BUILD)/logs
@@ -89,3 +89,11 @@ mask-list-c1: $(C1_OUTPUT).gds $(C_BUILD)/$(DESIGN).gds scripts/mask_list.py
 	  --report $(C1_CHECKS)/mask_list.txt
 
 own-checks-c1: abstract-check-c1 clock-report-c1 hold-buffers-c1 scan-sim-c1 equiv-c1 xcheck-c1 mask-list-c1
+
+# picture of C1 with the spares that the patch uses ringed
+C1_USED_SPARES = $(shell sed -n 's/^  \(spare_[0-9]*_[0-9]*\) .*/\1/p' $(C1_BUILD)/reports/c1_summary.txt)
+
+$(C1_OUTPUT).png: $(C1_OUTPUT).def scripts/floorplan_picture.py $(MACRO_LEFS)
+	$(PYTHON_EXE) scripts/floorplan_picture.py --def $< --png $@ $(addprefix --mark ,$(C1_USED_SPARES)) \
+	  $(addprefix --lef ,$(PDK_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(MACRO_LEFS)) \
+	  > $(C1_BUILD)/logs/$(DESIGN)_c1_picture.log 2>&1 || { tail -20 $(C1_BUILD)/logs/$(DESIGN)_c1_picture.log; exit 1; }

@@ -54,6 +54,7 @@ PIN_TEXT = 45
 LEGEND_TEXT = 50
 CHARACTER_WIDTH = 0.85
 PIN_MARK = 6
+MARK_SIZE = 25.0
 PIN_LENGTH = 30
 PIN_CLUSTER_GAP = 60
 LEGEND_ROWS = 3
@@ -72,6 +73,7 @@ def arguments():
     parser.add_argument("--lef", action="append", help="cell or macro LEF, repeatable (default: the kit's cells and FLOW_BUILD/lib)")
     parser.add_argument("--png", default=os.environ.get("PICTURE_PNG", flow_build / "neckar_ciu.png"))
     parser.add_argument("--width", type=int, default=int(os.environ.get("PICTURE_PIXELS", 1500)), help="pixels")
+    parser.add_argument("--mark", action="append", default=[], help="instance to ring in red, repeatable")
     options = parser.parse_args()
     if not options.lef:
         options.lef = [str(cell_lef)] + sorted(glob.glob(str(flow_build / "lib" / "*.lef")))
@@ -179,7 +181,7 @@ def vote(cells, neighbours, units):
         changed = 0
         for cell in cells:
             tally = Counter(units[other] for other in neighbours[cell]
-                            if units.get(other, CLOCK_TREE[0]) != CLOCK_TREE[0])
+                            if units.get(other, CLOCK_TREE[0]) not in (CLOCK_TREE[0], SPARES[0]))
             if not tally:
                 continue
             best = max(tally, key=lambda unit: (tally[unit], -rank[unit]))
@@ -346,6 +348,7 @@ def main():
 
     # layers from the top down
     picture = Picture()
+    marks = picture.layer(0xE00000, 0xE00000, filled=False, width=3)
     labels = picture.layer(0x000000, 0x000000, filled=False)
     pin_layers = {}
     for colour in [colour for _, _, colour in PIN_GROUPS] + [0x000000]:
@@ -362,6 +365,12 @@ def main():
 
     for name, box in drawn.items():
         unit_shapes[units.get(name, OTHER[0])].insert(box)
+
+    # marked instances, such as the spares of a metal-only change
+    for name in options.mark:
+        if name not in drawn:
+            fail(f"no placed instance {name} to mark")
+        marks.insert(drawn[name].enlarged(MARK_SIZE, MARK_SIZE))
 
     for name, box in macros.items():
         macro_shapes.insert(box)
