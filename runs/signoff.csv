@@ -48,3 +48,19 @@ neckar_ciu_c,setup_slack_ns,0.435212
 neckar_ciu_c,synth_cells,36468
 neckar_ciu_c,timed_endpoints,55503
 neckar_ciu_c,wire_length_um,2.91754e+06
+neckar_ciu_c1,bench_activity_end_ns,587022
+neckar_ciu_c1,bench_activity_start_ns,259914
+neckar_ciu_c1,bench_cycles_per_hypothesis,2048
+neckar_ciu_c1,cell_area_um2,591121
+neckar_ciu_c1,core_area_um2,6.65038e+06
+neckar_ciu_c1,die_area_um2,6.76136e+06
+neckar_ciu_c1,excepted_endpoints,9486
+neckar_ciu_c1,exceptions,11
+neckar_ciu_c1,hold_slack_ns,0.060207
+neckar_ciu_c1,max_delays_ns,101.111
+neckar_ciu_c1,period_ns,11.111
+neckar_ciu_c1,power_mw,98.8774
+neckar_ciu_c1,setup_slack_ns,0.434087
+neckar_ciu_c1,synth_cells,36835
+neckar_ciu_c1,timed_endpoints,55509
+neckar_ciu_c1,wire_length_um,2.92128e+06
