@@ -216,11 +216,21 @@ the clock arcs are about 1.9 ns shorter at ss, and the chip's clock balance and
 timing must be redone with C's Liberty and SPEF views. C uses B's constraints
 (1.0 ns transition, 60 ps hold uncertainty).
 
-On C's hand-off SPEF the flow's timer reads about 0.1 ns less setup margin than
-sign-off: +0.320 ns on a register path of the interpolator, which sign-off
-reads at +0.550 ns, against sign-off's worst of +0.435 ns (run 16, ``make
-paths-c``). Chip timing that reads C's SPEF should
-expect that figure, not sign-off's. On A the two agree (+0.643 ns, run 08).
+Each corner's SPEF is extracted with OpenROAD's extractor and the kit's rules,
+the engine and rules that sign-off runs. The views of release 1.1 took the
+router's own extraction instead, which with the same rules file reads 8% more
+wire capacitance (ground capacitance 23% more, coupling 17% less), about 20%
+more on the data nets of the interpolator's adders and a few per cent less on
+the upper levels of the clock tree. On those adder paths this cost 0.23 ns in
+C (+0.320 ns against sign-off's +0.550 ns, from ``pulse_fraction_3[2]`` to
+``out_re[9]``) and 0.17 ns in A, and C's worst hold at ff read 19 ps high. A
+had seemed to agree only because its worst path, the ``det_ready`` input, is
+short. The clock arrivals, reconvergence credit, uncertainty and setup times
+of both timers were the same, and the flow's timer on sign-off's own SPEF read
+the path at +0.548 ns. On views written by OpenROAD's extractor, the flow's
+timer and sign-off agree within 2 ps on that path and within 1 ps on the worst
+setup and hold of A and C. Chip timing that read release 1.1's SPEF files
+should take the new views.
 
 Spare cells
 -----------

@@ -33,6 +33,7 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 16_release_1_1 (A)     sign-off  +0.643   0        +0.147    not read 0     606,828
 16_release_1_1 (B)     sign-off  +0.643   0        +0.118    not read 0     606,961
 16_release_1_1 (C)     sign-off  +0.435   0        +0.060    not read 0     591,120
+17_c1_stepping (C1)    sign-off  +0.434   0        +0.060    none     n/r   591,120
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -59,5 +60,8 @@ off with every own check passing (recorded run; its release run was stopped afte
 Run 16 is release 1.1: one ``make signoff`` from a clean checkout of ``47e5041``, A, B and C at
 the release bars, SIGNOFF PASS on each, every own check and view check passing, and C's layout
 the same as run 15's second. The C runs' hold figures
-are at 60 ps of uncertainty, and their global-route overflow was not read. Each run has its record
+are at 60 ps of uncertainty, and their global-route overflow was not read. Run 17 is the C1
+stepping, a metal-only change on C's spare cells that adds ``STATUS.OUTPUT_STALL``, signed off
+with the record check but without DRC and LVS (n/r: not run), which the release run makes; its
+router had no global-route overflow to read, since only the touched nets were routed. Each run has its record
 in ``NN_name.rst``.

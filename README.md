@@ -38,36 +38,50 @@ figure of run 08, A's DEF is the same, byte for byte, as the work tree's, and B'
 
 ## Targets and results
 
-| target | specification | A stepping (runs 08, 16) | B stepping (runs 08, 16) | C stepping (runs 15, 16) |
-|---|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) |
-| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps |
-| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met |
-| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.75 ns, hold +0.060 ns at 60 ps |
-| pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met |
-| detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met |
-| ring ports, north | 25 ns in and out | met | met | met |
-| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) |
-| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.85% |
-| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  |
-| outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) |
-| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean |
-| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.35% (6.4 mV) at 99 mW |
-| throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL |
-| cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  |
-| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.52 mW |
-| C: total power, workload | at most 100.0 mW | | 104.20 mW | 98.86 mW |
-| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | 3.393 ns (mean 2.991) |
-| C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 |
-| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,158 |
-| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | 0.304 ns |
+| target | specification | A stepping (runs 08, 16) | B stepping (runs 08, 16) | C stepping (runs 15, 16) | C1 stepping (run 17) |
+|---|---|---|---|---|---|
+| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) | setup slack +0.434 ns, no new miss |
+| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps | +0.060 ns at 60 ps |
+| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met | met |
+| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.75 ns, hold +0.060 ns at 60 ps | met (sign-off slack) |
+| pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met | met |
+| detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met | met |
+| ring ports, north | 25 ns in and out | met | met | met | met |
+| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) | met at 1.0 ns (sign-off electrical) |
+| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.85% | 0.85% |
+| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  | metal only: 14 spares wired, 24 ties cut, 0 cells added, moved or resized |
+| outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) | C's outline, pins, pin order and base layers, met5 and via4 (frozen) |
+| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean | met, 49 nets rerouted; DRC and LVS in run 18 |
+| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.35% (6.4 mV) at 99 mW | met (sign-off ir) |
+| throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL | 2,048 (patched RTL, bench run workload) |
+| cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  | 36,835 synthesized from the patched RTL (sign-off's reference) |
+| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.52 mW | 10.53 mW |
+| C: total power, workload | at most 100.0 mW | | 104.20 mW | 98.86 mW | 98.88 mW |
+| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | 3.393 ns (mean 2.991) | 3.396 ns |
+| C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 | 8 |
+| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,158 | 1,158 |
+| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | 0.304 ns | 0.305 ns |
+
+## C1 stepping
+
+C1 is C with one new sticky status bit, `STATUS.OUTPUT_STALL`, which tells system software that
+detector back-pressure has held a cell start. It is made in the metal and via layers alone, on 14
+of C's spare cells, by `make eco-c1` on C's routed database (`eco/eco_c1.tcl`); the RTL and
+testbench changes are patches in `eco/c1/` on copies of the frozen sources. Cells, fill, macros,
+pins, outline and met5 are C's, and the masks to make anew are li1, mcon, met1 to met4 and the
+vias up to via3. Its recorded sign-off run (run 17, on commit `31529d3`) passed every check that it
+ran, 28 of them, with the record written to `runs/signoff.csv`; DRC and LVS were left to the
+release run. The routed C1 netlist is proved equal to the patched RTL, every own check of C1
+passes, and C1 meets C's power goals and own bounds (column C1 below). Release 1.2, which would
+add C1 to A, B and C, is not declared yet: its `make signoff` from a clean checkout of `556226a`
+(run 18) is running. The picture of C1 with the used spares ringed is `runs/neckar_ciu_c1.png`.
 
 Nothing is open: `signoff/pending` is gone, since C now meets its own bounds. The weaknesses
 that remain are listed below.
 
 ## Hand-off views
 
-Three revisions are handed over, all three in release 1.1. The integration notes describe the views, the clock insertion delay, C's spare cells and
+Four revisions are handed over: A, B and C in release 1.1, and C1, signed off in run 17 and due for release 1.2. The integration notes describe the views, the clock insertion delay, C's spare cells and
 the pins.
 
 | revision | built by | views by | folder |
@@ -75,10 +89,12 @@ the pins.
 | A stepping | `make layout` | `make handoff-a` | `build/handoff/A/` |
 | B stepping | `make eco` | `make handoff-b` | `build/handoff/B/` |
 | C stepping | `make layout-c` | `make handoff-c` | `build/handoff/C/` |
+| C1 stepping | `make eco-c1` | `make handoff-c1` | `build/handoff/C1/` |
 
 Each folder holds the GDS, the LEF abstract, Liberty and SPEF for ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95, the netlist with and without supply pins, the SDC of each mode and the detector pin
-order, and `check.txt`, the result of the view check. `make handoff` builds all three.
+order, and `check.txt`, the result of the view check. `make handoff` builds all four. Each SPEF now
+comes from OpenROAD's extractor, as sign-off's does (commit `570b34b`).
 
 ## Repository
 
@@ -89,9 +105,9 @@ order, and `check.txt`, the result of the view check. `make handoff` builds all 
 | `tb/` | self-checking top-level testbench (12 runs) and simulation models of the SRAM macros |
 | `constraints/` | SDC by mode: `func`, `shift`, and the B stepping's `b_func`, `b_shift` |
 | `flow/` | one layout script per stage: floorplan, scan, grid, placement, clock tree, routing, finish; the C stepping's own clock tree, spare cells and settings (`stepping_c.mk` drives them) |
-| `eco/` | the B stepping's timing ECO on the routed A database |
+| `eco/` | the B stepping's timing ECO on the routed A database, and the C1 stepping's patches (`eco/c1/`) and metal-only ECO on the routed C database |
 | `scripts/` | own checks (floorplan and scan targets, reset X check, scan shift, clock tree, hold buffers, hand-off views), the path report and the pictures |
-| `signoff/` | sign-off configurations of the three revisions and the locked limits (no pending list while nothing is open) |
+| `signoff/` | sign-off configurations of the four revisions and the locked limits (no pending list while nothing is open) |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, pictures and report excerpts |
 | `tools/` | tool-specific make includes and scripts, with versions and which tool runs each step |
@@ -107,10 +123,12 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 | `make ci` | the test command: model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, equivalence of the placed netlist, the early sign-off run |
 | `make layout` | synthesis to GDS of the A stepping in `build/flow/` |
 | `make eco` | the B stepping from the routed A database in `build/eco/` |
-| `make signoff` | the release run: the three revisions from a clean checkout, their sign-off runs at the release bars, the own checks, the hand-off views and the path report |
+| `make signoff` | the release run: the four revisions from a clean checkout, their sign-off runs at the release bars (two at a time where memory allows), the own checks, the hand-off views and the path report |
 | `make layout-c` | the C stepping on A's placement in `build/flow_c/` |
 | `make own-checks-c` | C's abstract check against A, clock report with C's bounds, hold buffers, scan shift, equivalence |
-| `make handoff` | the hand-off views of the three revisions |
+| `make eco-c1` | the C1 stepping on the routed C database in `build/c1/` (`make c1-source` writes the patched sources, `make synth-c1` synthesizes them) |
+| `make own-checks-c1` | C1's abstract check, clock report with C's bounds, hold buffers, scan shift, equivalence with the patched RTL, reset X check, mask list against C |
+| `make handoff` | the hand-off views of the four revisions |
 | `make paths` | worst paths of each revision, mode and corner, the bank read and accumulator paths, and the endpoints under exceptions |
 
 ## Open items and known weaknesses
@@ -133,11 +151,19 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 - The new hook of C's tree stage (`tools/hooks/cts_setup_repair.tcl`) is among the files that A's
   and C's routing stages hash, so a build folder from before it rebuilds A's routing. A's routing
   script does not call that hook, and the A DEF of run 16 is the same, byte for byte, as before.
-- On C's hand-off SPEF the flow's timer reads the worst setup path at +0.320 ns (an interpolator
-  register path, which sign-off reads at +0.550 ns), under sign-off's worst of +0.435 ns, and the
-  worst hold at +0.079 ns against sign-off's +0.060 ns (run 16, `make paths-c`). On A the two
-  agree within 6 ps on the worst path. The cause was not looked into; chip timing on C's views sees
-  the smaller setup margin.
+- Release 1.1's hand-off SPEF files came from the router's own extraction, which reads 8% more
+  wire capacitance than sign-off's, so the flow's timer read C's interpolator path 0.23 ns under
+  sign-off and C's hold at ff 19 ps over it. The views now take OpenROAD's extractor and agree with
+  sign-off within 2 ps (run 17); the views of release 1.1 keep the old figures.
+- C1's two new flops are plain spare flops on no scan chain, so about 76 stuck-at faults of the
+  patch are not covered by the scan test, and `OUTPUT_STALL` may read 1 after a scan test until the
+  next core reset (integration notes, section Spare cells).
+- The ECO of C1 finds six existing nets of C by their generated names. Each is checked against its
+  driver, and the equivalence of C1 with the patched RTL proves what each carries.
+- Sign-off's mutant draw on the patched RTL held no mutant of the new lines; 19 hand mutants of the
+  new logic all fail the patched bench (run 17). The bench's set and clear sweep assumes that a
+  status write takes as many core cycles from its first ring word as a control write, and the cycle
+  in which a read first sees the bit is not checked exactly.
 - The power figures of C's trials come from an estimate (`scripts/power_estimate.tcl`) that reads
   the workload activity of an earlier sign-off run; it read 5% above sign-off on run 11's layout.
 - The hold repair of the flow pads ends that meet hold narrowly whenever its margin is zero or more
