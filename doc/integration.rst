@@ -12,14 +12,16 @@ design, floorplan and budgets in the specification.
 Status
 ======
 
-This is release 1.1 of the block. The RTL is frozen at commit ``6e01ed5``
-and the outline at 3,076.48 by 2,197.76 um. The A, B and C steppings are
+This is release 1.2 of the block. The RTL is frozen at commit ``6e01ed5``
+and the outline at 3,076.48 by 2,197.76 um. The A, B, C and C1 steppings are
 signed off at the release bars (SIGNOFF PASS) by one ``make signoff`` from a
-clean checkout of commit ``47e5041`` (run 16), which also ran the own checks
-and wrote the hand-off views of all three. C has A's abstract and can replace B
+clean checkout of commit ``556226a`` (run 18), which also ran the own checks
+and wrote the hand-off views of all four. C has A's abstract and can replace B
 without a change to the chip floorplan; its timing views and clock insertion
-delays differ (section Clock insertion delay). The README gives the commit and
-the run that made each figure.
+delays differ (section Clock insertion delay). C1 is C with the
+``OUTPUT_STALL`` status bit, made in the metal layers alone (section Spare
+cells), and takes C's place unchanged. The README gives the commit and the run
+that made each figure.
 
 Clocks
 ======
@@ -200,11 +202,12 @@ any chain.
 Hand-off views
 ==============
 
-Three revisions are handed over: the A stepping, the B stepping (see the
-specification, section Revisions) and the C stepping, a new clock tree and
-routing of the same netlist. ``make handoff`` writes the views of each revision
-into ``build/handoff/A/``, ``build/handoff/B/`` and ``build/handoff/C/`` and
-checks them. The cell is ``neckar_ciu`` in all three.
+Four revisions are handed over: the A stepping, the B stepping (see the
+specification, section Revisions), the C stepping, a new clock tree and
+routing of the same netlist, and the C1 stepping, C with a metal-only
+functional change. ``make handoff`` writes the views of each revision
+into ``build/handoff/A/``, ``build/handoff/B/``, ``build/handoff/C/`` and
+``build/handoff/C1/`` and checks them. The cell is ``neckar_ciu`` in all four.
 
 C has A's abstract: the same outline, pins, pin shapes and order, macro
 placement and power grid, which sign-off's frozen check (outline, pins, pin

@@ -34,6 +34,10 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 16_release_1_1 (B)     sign-off  +0.643   0        +0.118    not read 0     606,961
 16_release_1_1 (C)     sign-off  +0.435   0        +0.060    not read 0     591,120
 17_c1_stepping (C1)    sign-off  +0.434   0        +0.060    none     n/r   591,120
+18_release_1_2 (A)     sign-off  +0.643   0        +0.147    not read 0     606,828
+18_release_1_2 (B)     sign-off  +0.643   0        +0.118    not read 0     606,961
+18_release_1_2 (C)     sign-off  +0.435   0        +0.060    not read 0     591,120
+18_release_1_2 (C1)    sign-off  +0.434   0        +0.060    none     0     591,120
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -63,5 +67,8 @@ the same as run 15's second. The C runs' hold figures
 are at 60 ps of uncertainty, and their global-route overflow was not read. Run 17 is the C1
 stepping, a metal-only change on C's spare cells that adds ``STATUS.OUTPUT_STALL``, signed off
 with the record check but without DRC and LVS (n/r: not run), which the release run makes; its
-router had no global-route overflow to read, since only the touched nets were routed. Each run has its record
+router had no global-route overflow to read, since only the touched nets were routed. Run 18 is
+release 1.2: one ``make signoff`` from a clean checkout of ``556226a``, A, B, C and C1 at the
+release bars, SIGNOFF PASS on each, every own check and view check passing, and all four layouts
+the same as before. Each run has its record
 in ``NN_name.rst``.

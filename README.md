@@ -10,20 +10,24 @@ four 512x32 banks and a 256x32 table. One lane processes one hypothesis of a pla
 
 ![neckar_ciu layout](runs/neckar_ciu.png)
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 of the block: the A, B and C steppings of the design of commit `47e5041` (RTL
-frozen at `6e01ed5` and not changed since). `make signoff` from a clean checkout of that commit,
-with an empty build folder and the locked limits beside it, rebuilt the A layout and signed it off,
-made the B stepping by the ECO and signed it off, built the C layout on A's placement and signed it
-off, then ran the own checks of all three, wrote their hand-off views and the path report of A and
-B. All three sign-off runs used the release bars (`--release`, nothing open) and ended in SIGNOFF
-PASS with the lock and record checks passing, and every own check and view check passed; the
-command ended with exit 0 after 3 h 53 min. That is run 16 in `runs/`, and the figures below come
-from it (they equal those of run 08 for A and B and of run 15 for C, whose layout it rebuilt byte
-for byte). The path report of C was added after that run (commit `c3d35e6`) and run on the same
-build. Slacks through the SRAMs rest on their typical-only views, so those figures and the power
-and IR figures are estimates.
+This is release 1.2 of the block: the A, B, C and C1 steppings of commit `556226a` (RTL frozen at
+`6e01ed5`; C1's changes are the patches in `eco/c1/`). `make signoff` from a clean checkout of that
+commit, with an empty build folder and the locked limits beside it, built the A layout, the B ECO,
+the C layout and the C1 ECO, signed off A and B side by side and then C and C1 side by side, ran
+the own checks of all four, wrote their hand-off views and the path report. All four sign-off runs
+used the release bars (`--release`, nothing open) and ended in SIGNOFF PASS with the lock and
+record checks passing, and every own check and view check passed; the command ended with exit 0
+after 3 h 41 min, with the machine's used memory at 42.6 GB at most. That is run 18 in `runs/`,
+and the figures below come from it. All four DEFs are the same, byte for byte, as those of runs 16
+(A, B, C) and 17 (C1). Slacks through the SRAMs rest on their typical-only views, so those figures
+and the power and IR figures are estimates.
+
+Release 1.1 (A, B and C, commit `47e5041`, run 16) and release 1.0 (A and B, run 08) stand: their
+layouts are unchanged. Only the hand-off SPEF files are now written by OpenROAD's extractor
+(commit `570b34b`), so the views of release 1.2 differ from release 1.1's there and in the timing
+models.
 
 The C stepping is a new clock tree and routing of the same netlist in A's abstract (same outline,
 pins, macros and power grid), built by `make layout-c`. It meets both power goals (10.52 mW of
@@ -33,12 +37,10 @@ registers against 0.5, 1,158 hold buffers against 2,000, eight cells from the pi
 against ten, scan shift through all eight chains, and equivalence with the RTL. The picture of the
 C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
 
-Release 1.0 (A and B, commit `4a967ef`, run 08) stands: release 1.1's A and B have every sign-off
-figure of run 08, A's DEF is the same, byte for byte, as the work tree's, and B's as run 12's.
 
 ## Targets and results
 
-| target | specification | A stepping (runs 08, 16) | B stepping (runs 08, 16) | C stepping (runs 15, 16) | C1 stepping (run 17) |
+| target | specification | A stepping (runs 08, 16, 18) | B stepping (runs 08, 16, 18) | C stepping (runs 15, 16, 18) | C1 stepping (runs 17, 18) |
 |---|---|---|---|---|---|
 | core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) | setup slack +0.434 ns, no new miss |
 | hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps | +0.060 ns at 60 ps |
@@ -51,7 +53,7 @@ figure of run 08, A's DEF is the same, byte for byte, as the work tree's, and B'
 | hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.85% | 0.85% |
 | ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  | metal only: 14 spares wired, 24 ties cut, 0 cells added, moved or resized |
 | outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) | C's outline, pins, pin order and base layers, met5 and via4 (frozen) |
-| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean | met, 49 nets rerouted; DRC and LVS in run 18 |
+| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; 49 nets rerouted |
 | static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.35% (6.4 mV) at 99 mW | met (sign-off ir) |
 | throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL | 2,048 (patched RTL, bench run workload) |
 | cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  | 36,835 synthesized from the patched RTL (sign-off's reference) |
@@ -70,18 +72,16 @@ of C's spare cells, by `make eco-c1` on C's routed database (`eco/eco_c1.tcl`); 
 testbench changes are patches in `eco/c1/` on copies of the frozen sources. Cells, fill, macros,
 pins, outline and met5 are C's, and the masks to make anew are li1, mcon, met1 to met4 and the
 vias up to via3. Its recorded sign-off run (run 17, on commit `31529d3`) passed every check that it
-ran, 28 of them, with the record written to `runs/signoff.csv`; DRC and LVS were left to the
-release run. The routed C1 netlist is proved equal to the patched RTL, every own check of C1
-passes, and C1 meets C's power goals and own bounds (column C1 below). Release 1.2, which would
-add C1 to A, B and C, is not declared yet: its `make signoff` from a clean checkout of `556226a`
-(run 18) is running. The picture of C1 with the used spares ringed is `runs/neckar_ciu_c1.png`.
+ran, 28 of them, with the record written to `runs/signoff.csv`, and run 18 signed it off in full
+at the release bars. The routed C1 netlist is proved equal to the patched RTL, every own check of
+C1 passes, and C1 meets C's power goals and own bounds (column C1 below). The picture of C1 with the used spares ringed is `runs/neckar_ciu_c1.png`.
 
 Nothing is open: `signoff/pending` is gone, since C now meets its own bounds. The weaknesses
 that remain are listed below.
 
 ## Hand-off views
 
-Four revisions are handed over: A, B and C in release 1.1, and C1, signed off in run 17 and due for release 1.2. The integration notes describe the views, the clock insertion delay, C's spare cells and
+Four revisions are handed over, all four in release 1.2. The integration notes describe the views, the clock insertion delay, C's spare cells and
 the pins.
 
 | revision | built by | views by | folder |
@@ -188,12 +188,12 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   generator, each left without its reset). Each differs from the design only in the first cycles of
   a reset shorter than the specified minimum, so no specified input shows it; this rests on
   reasoning and on runs, not on a proof. The mutant check passes with 29 of 30 and 18 of 20.
-- Sign-off's RTL comparison leaves compare points to 20,000 random cycles: in run 16, 455 of 37,785
-  on A and 454 on C (in the FFT's first twiddle multiplier) and 586 on B (the configuration's
-  register read data among them). Our own equivalence step proves the placed and the routed A
-  netlists, the B netlist and the routed C netlist equal to the RTL with no open compare point, with
-  `scan_en` held at 0, glitches on clocks and resets not looked for and the macros compared at their
-  pins (runs 08 and 16).
+- Sign-off's RTL comparison leaves compare points to 20,000 random cycles: in run 18, 586 of 37,785
+  on A and on B, 584 on C and 587 of 37,791 on C1 (in run 16, 455 on A, 586 on B and 454 on C; the
+  draw is random). Our own equivalence step proves the placed and the routed A netlists, the B
+  netlist and the routed C netlist equal to the RTL, and the routed C1 netlist equal to the patched
+  RTL, with no open compare point, with `scan_en` held at 0, glitches on clocks and resets not
+  looked for and the macros compared at their pins (runs 08, 16 and 18).
 - The SRAM macros have typical-only timing and power views. Every path through them, and the power
   and IR figures, are estimates; the DRC deck treats the macros as black boxes and did not check
   density.
