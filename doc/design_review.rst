@@ -552,5 +552,12 @@ C1-R11 by the testbench's author. Run 17 holds the layouts and figures.
        cycles from its first ring word as a control write, and the cycle in
        which a read first sees the bit is not checked exactly.
      - minor
-     - Not fixed. Listed as a weakness of the testbench.
-     - none
+     - Fixed in the testbench patch. Held-start trials now search the first
+       STATUS read that sees the bit to a quarter cycle, and tie the last read
+       without it to frame position 31 by a second STATUS field with a
+       specified cycle (``COMMIT_PENDING`` clears at the plane boundary), so
+       read travel drops out. A patched RTL that sets the bit one cycle late
+       fails it. The set-wins trials still place their clears from the
+       ``CONTROL`` write boundary, since no other sticky bit has a specified
+       set cycle.
+     - ``+test=output_stall`` on the C1 RTL and netlist (run 19)

@@ -8,7 +8,7 @@
  
    // ring clock and reset lengths in ns
    localparam real RING_PERIOD = 50.0;
-@@ -2913,6 +2914,340 @@
+@@ -2913,6 +2914,422 @@
      expect_minimum(words_checked, 3 * case_words_a[multi] + 4 * case_words_a[workload], "words");
    endtask
  
@@ -78,53 +78,102 @@
 +  // that credit, so the decision finds no room, and the backlog is gone well
 +  // before the next decision.
 +  //
-+  // Before the decision the bench writes either CONTROL with RUN at 0 or
-+  // STATUS with bit 6, with the first ring word at offset ns from the start of
-+  // the decision cycle, and reads OUTPUT_STALL afterwards. A RUN write before
-+  // the decision leaves no cell due, so the bit stays clear. For RUN the held
-+  // cell is the first one of a hypothesis or plane, and for the clear it lies
-+  // inside a hypothesis, where it is due whatever RUN is.
-+  task automatic stall_trial(bit clear, real offset, output bit stall);
++  // Around the decision the bench writes CONTROL with RUN at 0, writes STATUS
++  // with bit 6 or reads STATUS, with the first ring word at offset ns from the
++  // start of the decision cycle. After a write it reads OUTPUT_STALL eight
++  // frames later. A RUN write before the decision leaves no cell due, so the
++  // bit stays clear. For RUN the held cell is the first one of a hypothesis or
++  // plane, and otherwise it lies inside a hypothesis, where it is due whatever
++  // RUN is.
++  localparam int TRIAL_RUN = 0;
++  localparam int TRIAL_CLEAR = 1;
++  localparam int TRIAL_READ = 2;
++
++  function automatic string trial_name(int kind);
++    case (kind)
++      TRIAL_RUN: return "RUN = 0 written";
++      TRIAL_CLEAR: return "STATUS clear written";
++      default: return "STATUS read";
++    endcase
++  endfunction
++
++  task automatic stall_trial(int kind, real offset, output bit stall);
 +    real         decision;
 +    logic [31:0] status;
-+    string       what;
 +
-+    if (clear) begin
-+      do @(word_zero_taken); while (word_zero_cell > 6'd30);
-+    end else begin
++    if (kind == TRIAL_RUN) begin
 +      do @(word_zero_taken); while (word_zero_cell != 6'd40);
++    end else begin
++      do @(word_zero_taken); while (word_zero_cell > 6'd30);
 +    end
 +    decision = decision_after(24);
 +    fork
 +      hold_detector(decision - 24.0 * period_ns, decision - 3.0 * period_ns);
 +      begin
 +        align_ring_edge(decision + offset);
-+        if (clear) begin
++        if (kind == TRIAL_RUN) begin
++          set_control(1'b0, 1'b0);
++        end else if (kind == TRIAL_CLEAR) begin
 +          register_write(STATUS, 32'h1 << OUTPUT_STALL);
 +        end else begin
-+          set_control(1'b0, 1'b0);
++          read_status(status);
 +        end
 +      end
 +    join
-+    #(decision + 8.0 * FRAME_CYCLES * period_ns - $realtime);
-+    read_status(status);
++    if (kind != TRIAL_READ) begin
++      #(decision + 8.0 * FRAME_CYCLES * period_ns - $realtime);
++      read_status(status);
++    end
 +    stall = status[OUTPUT_STALL];
-+    what = clear ? "STATUS clear" : "RUN = 0";
-+    note($sformatf("%s written at %0.1f ns from a start decision, OUTPUT_STALL %0d", what, offset, stall));
++    note($sformatf("%s at %0.1f ns from a start decision, OUTPUT_STALL %0d", trial_name(kind), offset, stall));
 +    register_write(STATUS, 32'h1 << OUTPUT_STALL);
-+    if (!clear) begin
++    if (kind == TRIAL_RUN) begin
 +      set_control(1'b1, 1'b0);
++    end
++  endtask
++
++  // Finds the offset from which a trial ends with OUTPUT_STALL set, to a
++  // quarter cycle. low and high come back as the last offsets tried without
++  // and with the bit.
++  task automatic stall_search(int kind, real centre, output real low, output real high);
++    bit stall;
++
++    low = centre - STALL_SPAN_NS;
++    high = centre + STALL_SPAN_NS;
++    stall_trial(kind, low, stall);
++    checks++;
++    if (stall) begin
++      fail($sformatf("%s at %0.1f ns from the decision of a held start, the early end of the search, gives OUTPUT_STALL 1",
++                     trial_name(kind), low));
++    end
++    stall_trial(kind, high, stall);
++    checks++;
++    if (!stall) begin
++      fail($sformatf("%s at %0.1f ns from the decision of a held start, the late end of the search, gives OUTPUT_STALL 0",
++                     trial_name(kind), high));
++    end
++    while (high - low > period_ns / 4.0) begin
++      real middle;
++      middle = (low + high) / 2.0;
++      stall_trial(kind, middle, stall);
++      if (stall) begin
++        high = middle;
++      end else begin
++        low = middle;
++      end
 +    end
 +  endtask
 +
 +  // Set and clear in one cycle
 +  // The RUN trials find the offset from which a write is made in the decision
 +  // cycle itself, since RUN at 0 from there on no longer stops the held cell.
-+  // STATUS writes travel like CONTROL writes. The bit is set at the end of the
-+  // cycle after the decision (frame position 31), so clears placed half a
-+  // cycle into the cycles from one before the decision to two after it must
-+  // leave the bit set, set, set and clear. Planes follow back to back, so
-+  // every first cell of a hypothesis or plane is due while RUN is 1.
++  // A STATUS write shows only in the sticky bits, and OUTPUT_STALL is the only
++  // one set in a known cycle, so the clears are placed as if STATUS writes
++  // travel like CONTROL writes. The bit is set at the end of the cycle after
++  // the decision (frame position 31), so clears placed half a cycle into the
++  // cycles from one before the decision to two after it must leave the bit
++  // set, set, set and clear. Planes follow back to back, so every first cell
++  // of a hypothesis or plane is due while RUN is 1.
 +  localparam int STALL_SET_CYCLE = 1;
 +
 +  bit stall_feeding;
@@ -145,44 +194,75 @@
 +    end
 +  endtask
 +
-+  task automatic stall_decision_sweep();
++  task automatic stall_decision_sweep(output real run_boundary);
 +    real low;
-+    real high;
 +    bit  stall;
 +
-+    low = STALL_OFFSET_NS - STALL_SPAN_NS;
-+    high = STALL_OFFSET_NS + STALL_SPAN_NS;
-+    stall_trial(1'b0, low, stall);
-+    checks++;
-+    if (stall) begin
-+      fail($sformatf("RUN = 0 written at %0.1f ns from the decision, which stops processing, still set OUTPUT_STALL", low));
-+    end
-+    stall_trial(1'b0, high, stall);
-+    checks++;
-+    if (!stall) begin
-+      fail($sformatf("RUN = 0 written at %0.1f ns from the decision left a held start without OUTPUT_STALL", high));
-+    end
-+    while (high - low > period_ns / 4.0) begin
-+      real middle;
-+      middle = (low + high) / 2.0;
-+      stall_trial(1'b0, middle, stall);
-+      if (stall) begin
-+        high = middle;
-+      end else begin
-+        low = middle;
-+      end
-+    end
-+    note($sformatf("RUN writes from %0.1f ns on are made in the decision cycle", high));
++    stall_search(TRIAL_RUN, STALL_OFFSET_NS, low, run_boundary);
++    note($sformatf("RUN writes from %0.1f ns on are made in the decision cycle", run_boundary));
 +
 +    for (int cycle = STALL_SET_CYCLE - 2; cycle <= STALL_SET_CYCLE + 1; cycle++) begin
 +      real offset;
-+      offset = high + (real'(cycle) + 0.5) * period_ns;
-+      stall_trial(1'b1, offset, stall);
++      offset = run_boundary + (real'(cycle) + 0.5) * period_ns;
++      stall_trial(TRIAL_CLEAR, offset, stall);
 +      checks++;
 +      if (stall != (cycle <= STALL_SET_CYCLE)) begin
 +        fail($sformatf("STATUS clear made %0d cycles after the decision of a held start (%0.1f ns) leaves OUTPUT_STALL at %0d, expected %0d",
 +                       cycle, offset, stall, cycle <= STALL_SET_CYCLE));
 +      end
++    end
++  endtask
++
++  // STATUS read across a plane boundary
++  // A COMMIT written while the output is two hypotheses or more short of a
++  // plane's last one is decided at the first point of that hypothesis.
++  // COMMIT_PENDING then clears at the plane boundary, the start of the next
++  // plane's first cell in frame position 31, and the read's first ring word
++  // goes at offset ns from that cell's start decision.
++  task automatic commit_read_trial(int number, real offset, output bit pending);
++    int          last;
++    real         decision;
++    logic [31:0] status;
++
++    last = case_hypotheses_a[number] - 1;
++    do @(word_zero_taken); while (word_zero_hypothesis >= last - 1);
++    set_control(1'b1, 1'b1);
++    do @(word_zero_taken); while (word_zero_hypothesis != last || word_zero_cell != 6'd40);
++    decision = decision_after(24);
++    align_ring_edge(decision + offset);
++    read_status(status);
++    pending = status[COMMIT_PENDING];
++    note($sformatf("STATUS read at %0.1f ns from the first start decision of a plane, COMMIT_PENDING %0d", offset, pending));
++  endtask
++
++  // First read that sees the bit
++  // The ring timing alone does not tell in which core cycle a STATUS read is
++  // made. The reads on either side of the first one that sees the bit are
++  // therefore repeated at the same offsets from the first start decision of a
++  // plane with a commit pending. The earlier read must still see the commit
++  // pending and the later one must not, which places the first read with the
++  // bit at frame position 0. A read request is two words shorter than a
++  // write, so the search is centred two ring cycles and two core cycles after
++  // the RUN boundary.
++  task automatic stall_read_sweep(int number, real run_boundary);
++    real low;
++    real high;
++    bit  pending;
++
++    stall_search(TRIAL_READ, run_boundary + 2.0 * RING_PERIOD + 2.0 * period_ns, low, high);
++    note($sformatf("STATUS reads from %0.1f ns on see OUTPUT_STALL", high));
++
++    commit_read_trial(number, low, pending);
++    checks++;
++    if (!pending) begin
++      fail($sformatf("the last STATUS read without OUTPUT_STALL (%0.1f ns from the held decision) is made after frame position 31, since at a plane boundary it sees COMMIT_PENDING cleared",
++                     low));
++    end
++    commit_read_trial(number, high, pending);
++    checks++;
++    if (pending) begin
++      fail($sformatf("the first STATUS read with OUTPUT_STALL (%0.1f ns from the held decision) is made before frame position 0, since at a plane boundary it still sees COMMIT_PENDING",
++                     high));
 +    end
 +  endtask
 +
@@ -220,13 +300,14 @@
 +    logic [1:0]  code;
 +    bit          overrun;
 +    bit          replied;
++    real         run_boundary;
 +
 +    workload = load_case("workload");
 +    multi = load_case("multi");
 +    if (workload < 0 || multi < 0) begin
 +      return;
 +    end
-+    watchdog_us = $realtime / 1000.0 + 1500.0;
++    watchdog_us = $realtime / 1000.0 + 2000.0;
 +    sink_mode = READY_ALWAYS;
 +    sink_hold = 1'b0;
 +
@@ -300,7 +381,8 @@
 +    fork
 +      stall_feeder(multi);
 +    join_none
-+    stall_decision_sweep();
++    stall_decision_sweep(run_boundary);
++    stall_read_sweep(multi, run_boundary);
 +
 +    // core reset of minimum length in mid-plane clears it
 +    long_detector_stall(400);
@@ -349,7 +431,7 @@
    // One process per run keeps each simulated process to a moderate size.
    // The processes wait one step first, because a random start state may
    // hold run_started high before its initial value is set.
-@@ -2925,7 +3260,8 @@
+@@ -2925,7 +3342,8 @@
      #1;
      wait (run_started);
      checks++;
@@ -359,7 +441,7 @@
        fail($sformatf("unknown run %s", test_name));
        run_ended = 1'b1;
      end
-@@ -2963,6 +3299,17 @@
+@@ -2963,6 +3381,17 @@
      wait (run_started);
      if (test_name == "backpressure") begin
        run_backpressure();
