@@ -14,7 +14,9 @@ include project.mk
 
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
-SDC_FILES := $(sort $(FUNC_SDC) $(wildcard constraints/$(DESIGN)_*.sdc))
+# A's own constraints; every revision and grade lists its own files, so that an edit of one
+# level's constraints reruns none of the others' stages.
+SDC_FILES := $(FUNC_SDC) constraints/$(DESIGN)_shift.sdc constraints/$(DESIGN)_common.sdc
 
 # layout inputs
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
@@ -163,4 +165,5 @@ eco-estimate: scripts/eco_estimate.tcl
 include eco/eco.mk
 include stepping_c.mk
 include eco/c1.mk
+include grade_100mhz.mk
 include views.mk

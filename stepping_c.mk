@@ -5,7 +5,7 @@ C_BUILD := $(BUILD)/flow_c
 C_FUNC_SDC := constraints/$(DESIGN)_b_func.sdc
 C_SDC_FILES := $(C_FUNC_SDC) constraints/$(DESIGN)_b_shift.sdc $(SDC_FILES)
 C_START := $(FLOW_BUILD)/4_place.odb
-C_COMMON := $(FLOW_COMMON) flow/settings_c.tcl
+C_COMMON := $(FLOW_COMMON) flow/settings_c.tcl flow/settings_spares.tcl
 C_ENV := FLOW_SDC=$(abspath $(C_FUNC_SDC)) FLOW_START=$(abspath $(C_START)) \
   FLOW_STEPPING_SETTINGS=$(abspath flow/settings_c.tcl)
 

@@ -1,6 +1,11 @@
 # Functional mode of neckar_ciu
 
-set core_period 11.111
+# A faster grade names its own period before it reads this file.
+if {[info exists grade_core_period]} {
+  set core_period $grade_core_period
+} else {
+  set core_period 11.111
+}
 set ring_period 50.0
 source [file join [file dirname [info script]] neckar_ciu_common.sdc]
 
@@ -54,16 +59,17 @@ set_output_delay {*}$ring_reference -min 0.0 $ring_outputs
 
 # test ports, south edge
 # The test ports are held or ignored in this mode, but every port needs a budget. They get
-# 40% of the core period (4.4 ns), which leaves room for a repeated route to a chain end
-# anywhere in the core and for the scan enable tree where the layout leaves scan_en free.
-# Chain 7 shifts on ring_clk and the others on clk.
+# 40% of the core period (4.4 ns at 90 MHz, 4.0 ns at 100 MHz), which leaves room for a
+# repeated route to a chain end anywhere in the core and for the scan enable tree where the
+# layout leaves scan_en free. Chain 7 shifts on ring_clk and the others on clk.
+set scan_budget [format %.1f [expr {0.4 * $core_period}]]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_en test_mode}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_reference -max 4.4 $core_scan_inputs
+set_input_delay {*}$core_reference -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_reference -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_reference -max 4.4 $core_scan_outputs
+set_output_delay {*}$core_reference -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_reference -min 0.0 $core_scan_outputs
-set_input_delay {*}$ring_reference -max 4.4 [get_ports {scan_in[7]}]
+set_input_delay {*}$ring_reference -max $scan_budget [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_reference -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring_reference -max 4.4 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_reference -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_reference -min 0.0 [get_ports {scan_out[7]}]

@@ -1,4 +1,4 @@
-# B stepping timing ECO on the routed A database
+# B stepping timing ECO on the routed A database, and the last repair of the 100 MHz grade
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow common.tcl]
 
@@ -9,7 +9,8 @@ set eco_dir $::env(ECO_BUILD)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
 set thread_count $::env(ECO_THREADS)
-set output $eco_dir/${design}_b
+# The 100 MHz grade runs this ECO on its own routed database and names its output.
+set output $eco_dir/[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "${design}_b"}]
 
 # B stepping limits and repair margins
 set max_transition 1.0
@@ -363,7 +364,7 @@ set new_setup [lmap endpoint $final_violators { if {$endpoint in $start_violator
 
 set summary [open $report_dir/eco_summary.txt w]
 foreach line [list \
-    "B stepping ECO of [file tail $start_db]" \
+    "ECO of [file tail $start_db] into [file tail $output]" \
     "" \
     "func before: [join $start_func {; }]" \
     "func after:  [join $final_func {; }]" \

@@ -10,6 +10,11 @@ set_thread_count $thread_count
 set_routing_layers -signal $layers(signal) -clock $layers(clock)
 set_placement_padding -masters $place(padded_masters) -left 1 -right 1
 
+# spare cells, where the settings plan them
+if {[info exists spare(mix)]} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # The tree is built to a leaf transition well under the B stepping's 1.0 ns limit. Sign-off
 # holds register clock pins to 150 ps at the typical corner, where edges are about 0.6 times as
 # slow as at ss, and the B stepping may resize clock buffers but not rebuild the tree.

@@ -147,47 +147,72 @@ for {set column 0} {$column < 3} {incr column} {
   }
 }
 
-# detector pins in bus order, centred on the channel
-set channel_middle [expr {($b_top + $a_y) / 2.0}]
-set east_count [llength $pins(east)]
-set index 0
-foreach pin $pins(east) {
-  set y [expr {$channel_middle + ($index - ($east_count - 1) / 2.0) * $pins(pitch)}]
-  place_pin -pin_name $pin -layer $pins(hor_layer) -location [list $die_width $y] -force_to_die_boundary
-  incr index
-}
-
-# clocks, resets and scan below the gaps; each chain's ports below its stripe
-set gap_middle {}
-for {set column 0} {$column < 3} {incr column} {
-  lappend gap_middle [expr {[lindex $macro_places [expr {$column * 8 + 1}]] + $bank_width + $bank_gap / 2.0}]
-}
-set south_places [list \
-  clk [expr {[lindex $gap_middle 1] - 5}] rst_n [expr {[lindex $gap_middle 1] + 5}] \
-  scan_en [expr {[lindex $gap_middle 1] - 15}] test_mode [expr {[lindex $gap_middle 1] + 15}] \
-  ring_clk [expr {[lindex $gap_middle 0] - 5}] ring_rst_n [expr {[lindex $gap_middle 0] + 5}]]
-set core_chains [expr {$scan(chains) - 1}]
-for {set chain 0} {$chain < $scan(chains)} {incr chain} {
-  if {$chain == $scan(ring_chain)} {
-    set middle [lindex $gap_middle 0]
-  } else {
-    set middle [expr {$core_x0 + $core_width * ($chain + 0.5) / $core_chains}]
+if {$floorplan(pin_def) ne ""} {
+  # pins of another layout
+  # A grade that shares the part's footprint takes every signal pin, box and layer from that
+  # part's DEF, since its own macro rows may move and the chip's floorplan must not.
+  set def_text [exec sed -n {/^PINS/,/^END PINS/p} $floorplan(pin_def)]
+  set copied 0
+  foreach entry [regexp -all -inline {\n +- [^;]*;} $def_text] {
+    if {[string match "*+ SPECIAL*" $entry]} { continue }
+    if {![regexp {^\s*- (\S+) } $entry -> name]
+        || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $entry -> status x y]} {
+      error "pin entry not understood in $floorplan(pin_def): $entry"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pin $name of $floorplan(pin_def) is not a port of $design" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] \
+      [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    # DEF's FIXED is FIRM in the database.
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr copied
   }
-  lappend south_places "$scan(in_port)\[$chain\]" [expr {$middle - 25}] "$scan(out_port)\[$chain\]" [expr {$middle + 25}]
-}
-foreach {pin x} $south_places {
-  place_pin -pin_name $pin -layer $pins(ver_layer) -location [list $x 0] -force_to_die_boundary
-}
+  puts "pins: $copied copied from $floorplan(pin_def)"
+} else {
+  # detector pins in bus order, centred on the channel
+  set channel_middle [expr {($b_top + $a_y) / 2.0}]
+  set east_count [llength $pins(east)]
+  set index 0
+  foreach pin $pins(east) {
+    set y [expr {$channel_middle + ($index - ($east_count - 1) / 2.0) * $pins(pitch)}]
+    place_pin -pin_name $pin -layer $pins(hor_layer) -location [list $die_width $y] -force_to_die_boundary
+    incr index
+  }
 
-# pulse compressor west, ring north
-set west_span [expr {[llength [get_ports $pins(west)]] * $pins(pitch) / 2.0}]
-set_io_pin_constraint -pin_names [get_ports $pins(west)] \
-  -region left:[expr {$channel_middle - $west_span}]-[expr {$channel_middle + $west_span}]
-set north_span [expr {[llength [get_ports $pins(north)]] * $pins(pitch) / 2.0}]
-set north_middle [lindex $gap_middle 0]
-set_io_pin_constraint -pin_names [get_ports $pins(north)] \
-  -region top:[expr {$north_middle - $north_span}]-[expr {$north_middle + $north_span}]
-place_pins -hor_layers $pins(hor_layer) -ver_layers $pins(ver_layer)
+  # clocks, resets and scan below the gaps; each chain's ports below its stripe
+  set gap_middle {}
+  for {set column 0} {$column < 3} {incr column} {
+    lappend gap_middle [expr {[lindex $macro_places [expr {$column * 8 + 1}]] + $bank_width + $bank_gap / 2.0}]
+  }
+  set south_places [list \
+    clk [expr {[lindex $gap_middle 1] - 5}] rst_n [expr {[lindex $gap_middle 1] + 5}] \
+    scan_en [expr {[lindex $gap_middle 1] - 15}] test_mode [expr {[lindex $gap_middle 1] + 15}] \
+    ring_clk [expr {[lindex $gap_middle 0] - 5}] ring_rst_n [expr {[lindex $gap_middle 0] + 5}]]
+  set core_chains [expr {$scan(chains) - 1}]
+  for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+    if {$chain == $scan(ring_chain)} {
+      set middle [lindex $gap_middle 0]
+    } else {
+      set middle [expr {$core_x0 + $core_width * ($chain + 0.5) / $core_chains}]
+    }
+    lappend south_places "$scan(in_port)\[$chain\]" [expr {$middle - 25}] "$scan(out_port)\[$chain\]" [expr {$middle + 25}]
+  }
+  foreach {pin x} $south_places {
+    place_pin -pin_name $pin -layer $pins(ver_layer) -location [list $x 0] -force_to_die_boundary
+  }
+
+  # pulse compressor west, ring north
+  set west_span [expr {[llength [get_ports $pins(west)]] * $pins(pitch) / 2.0}]
+  set_io_pin_constraint -pin_names [get_ports $pins(west)] \
+    -region left:[expr {$channel_middle - $west_span}]-[expr {$channel_middle + $west_span}]
+  set north_span [expr {[llength [get_ports $pins(north)]] * $pins(pitch) / 2.0}]
+  set north_middle [lindex $gap_middle 0]
+  set_io_pin_constraint -pin_names [get_ports $pins(north)] \
+    -region top:[expr {$north_middle - $north_span}]-[expr {$north_middle + $north_span}]
+  place_pins -hor_layers $pins(hor_layer) -ver_layers $pins(ver_layer)
+}
 
 foreach bterm [$block getBTerms] {
   set bpins [$bterm getBPins]

@@ -79,6 +79,9 @@ set floorplan(bank_orient,a) MX
 set floorplan(bank_orient,b) R0
 set floorplan(table_orient) R0
 
+# A DEF whose signal pins are copied in place of the placement below; empty for the part itself
+set floorplan(pin_def) ""
+
 set pins(hor_layer) met3
 set pins(ver_layer) met2
 set pins(west) {pc_valid pc_ready pc_data* pc_last}

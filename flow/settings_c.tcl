@@ -93,20 +93,7 @@ set tree(wire_cap) 0.00019
 set tree(steiner_share) 0.35
 
 # spare cells
-set spare(columns) 10
-set spare(rows) 8
-set spare(macro_clearance) 20.0
-set spare(mix) {
-  sky130_fd_sc_hd__inv_2 2
-  sky130_fd_sc_hd__buf_4 1
-  sky130_fd_sc_hd__nand2_2 2
-  sky130_fd_sc_hd__nor2_2 2
-  sky130_fd_sc_hd__a21oi_2 1
-  sky130_fd_sc_hd__o21ai_2 1
-  sky130_fd_sc_hd__mux2_2 1
-  sky130_fd_sc_hd__xor2_2 1
-  sky130_fd_sc_hd__dfrtp_2 2
-}
+source [file join [file dirname [info script]] settings_spares.tcl]
 
 # hold margins
 # A margin of zero or more also pads ends that meet hold narrowly: at zero the repair on global

@@ -307,7 +307,7 @@ def check_liberty(views, design, ports, sta):
           ", ".join(f"{corner} {worst[corner]:.3f} ns" for corner in SLOW_TO_FAST) + " at the worst port, least slew and load")
 
 
-def check_rest(views, design, ports):
+def check_rest(views, design, ports, core_period):
     for corner in CORNERS:
         path = views / f"{design}_{corner}.spef"
         with open(path) as spef:
@@ -315,7 +315,7 @@ def check_rest(views, design, ports):
         check(f"spef {corner}", f'*DESIGN "{design}"' in head, path.name)
     sizes = {corner: (views / f"{design}_{corner}.spef").stat().st_size for corner in CORNERS}
     check("spef corners differ", len(set(sizes.values())) == len(sizes), f"{sizes}")
-    for mode, periods, scan in (("func", {"clk": 11.111, "ring_clk": 50.0}, "0"),
+    for mode, periods, scan in (("func", {"clk": core_period, "ring_clk": 50.0}, "0"),
                                 ("shift", {"clk": 40.0, "ring_clk": 40.0}, "1")):
         text = (views / f"{design}_{mode}.sdc").read_text()
         found = {name: float(period) for name, period in
@@ -349,6 +349,7 @@ def main():
     parser.add_argument("--views", required=True, type=Path)
     parser.add_argument("--design", required=True)
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--core-period", type=float, default=11.111)
     args = parser.parse_args()
     views, design = args.views, args.design
     try:
@@ -358,7 +359,7 @@ def main():
         signal = check_lef(lef, design, ports)
         check_gds(views / f"{design}.gds", design, lef, signal)
         check_liberty(views, design, ports, args.sta)
-        check_rest(views, design, ports)
+        check_rest(views, design, ports, args.core_period)
         check_pin_order(views, design, lef)
     except Exception as error:
         check("views readable", False, f"{type(error).__name__}: {error}")

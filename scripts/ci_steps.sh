@@ -26,6 +26,10 @@ step placement make place
 step floorplan make check-floorplan
 step equivalence make equiv-placed
 step early signoff run signoff/neckar_ciu.toml --early build/flow/4_place.def
+step grade-source make grade-source
+step grade-function signoff run signoff/neckar_ciu_100mhz.toml --only "$CI_GRADE_FUNCTION_CHECKS" --out build/signoff-ci-grade
+step grade-placement make place-grade
+step grade-early signoff run signoff/neckar_ciu_100mhz.toml --early build/grade/4_place.def
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
