@@ -18,6 +18,12 @@ set instance_share 0.03
 set slew_margin 5
 set hold_margin 0.02
 set repeater sky130_fd_sc_hd__buf_8
+# A hold margin of zero or more also pads ends that meet hold narrowly (run 09), which puts hold
+# buffers on setup paths that have no slack to give. A layout whose settings name eco(hold_margin)
+# takes its own.
+if {[info exists eco(hold_margin)]} {
+  set hold_margin $eco(hold_margin)
+}
 set check_rounds 3
 
 # Endpoints that miss setup in the SDC that is read now, from the report of the failing ones
@@ -191,7 +197,7 @@ set_opt_config -keep_logic 1 -copy_registers off
 repair_round 1 $slew_margin $hold_margin
 extract_corners [list slow $eco_dir/round1.spef fast $eco_dir/round1_fast.spef]
 read_sdc $func_sdc
-repair_round 2 0 0
+repair_round 2 0 [expr {min(0.0, $hold_margin)}]
 
 # The slew and antenna rounds below may buffer a data input of a clock gate, such as its scan
 # enable, which leaves the tree as it is.

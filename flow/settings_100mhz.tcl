@@ -11,3 +11,9 @@ source [file join [file dirname [info script]] settings_spares.tcl]
 # The specification's macro estimates are for 90 MHz and scale with the clock.
 set ir(bank_mw) 5.56
 set ir(table_mw) 2.22
+
+# last repair on the routed database
+# At 0.02 ns the ECO's hold repair padded ends that met hold narrowly, among them the D inputs of
+# det_valid and read_row[6], and took 0.029 ns from the det_ready paths (run 22). Just under zero
+# it repairs only what fails.
+set eco(hold_margin) -0.01
