@@ -561,3 +561,155 @@ C1-R11 by the testbench's author. Run 17 holds the layouts and figures.
        ``CONTROL`` write boundary, since no other sticky bit has a specified
        set cycle.
      - ``+test=output_stall`` on the C1 RTL and netlist (run 19)
+
+Review of the 100 MHz grade's plan
+==================================
+
+The plan for the 100 MHz grade (specification, section 100 MHz grade) was read
+twice by reviews that had no part in it. The first, before the plan was
+written out, found G1 to G4, whose fixes the plan carries. The second got only
+the requirements and the written plan and worked the ``det_ready`` path, the
+useful skew on the output register, the half-period bank read, the crossings,
+the resets, scan shift and hold at ff through it. Its findings are G100-1 to
+G100-9. Runs 20 to 22 hold the checks and layouts that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - cover
+   * - G1
+     - The floorplan script centres the ``det_*`` and ``pc_*`` pins on the
+       channel between the macro rows and puts the clock, resets and test pins
+       in the gaps, so lowering a bank row by one 6.9 um step moves every
+       detector pin by 3.45 um and the grade no longer drops into the chip. The
+       supply pins at the met5 stripe ends are not held by the frozen table.
+     - serious
+     - Fixed: the grade copies every signal pin, box and layer from A's placed
+       DEF (``floorplan(pin_def)``). Macros and met4 move only with a reason
+       from a report.
+     - sign-off frozen check against A's DEF (ports, pins, pin order,
+       outline), ``make abstract-check-grade`` (macros, grid, supply pins)
+   * - G2
+     - A top-level parameter for the grade would never be signed off: the
+       locked testbench instantiates the top without an override, a design
+       description sets no parameter, and bench, coverage, mutants and the RTL
+       comparison would all elaborate the 90 MHz RTL. Editing the top would also
+       rerun A's synthesis.
+     - serious
+     - Fixed: the grade's RTL changes are patches in ``grade/`` on a copy with
+       its own design description (``clk`` at 10.0 ns). The frozen RTL is
+       untouched.
+     - ``make check-released`` (run 20), sign-off's bench and RTL checks on
+       the grade (run 22)
+   * - G3
+     - Two sign-off runs side by side peaked at 42.6 GB of 47 GB. A grade run
+       10% larger would need about 44.7 GB in a pair, and a killed tool fails
+       its check and loses the release run.
+     - serious
+     - Fixed: ``make signoff`` keeps run 18's pairs and signs the grade off
+       alone until its own peak is measured.
+     - the grade's first whole sign-off run with its memory peak (run 22)
+   * - G4
+     - The grade's constraints ``constraints/neckar_ciu_100mhz_*.sdc`` matched
+       the wildcard ``constraints/neckar_ciu_*.sdc`` in A's and C's stage inputs
+       and in the views' inputs, so every edit of them would rerun A's and C's
+       layout stages and rewrite every revision's views.
+     - serious
+     - Fixed: each level lists its own constraint files in its stage inputs and
+       views.
+     - an edit of the grade's constraints followed by A's and C's stages,
+       which rebuilt nothing (run 20)
+   * - G100-1
+     - ``det_ready`` to the output register closes only narrowly: 2.47 ns
+       less the 0.49 ns by which the tree clocks the 110 registers before the
+       port reference leave 1.98 ns, the repaired path takes 1.24 ns to the
+       register's input and the scan flop's setup 0.63 to 0.71 ns, so +0.03 to
+       +0.11 ns remain. A tree-stage figure of +0.089 ns is within the 0.1 ns
+       that routing moves. The reference of the port budgets is not defined in
+       the plan.
+     - serious
+     - Measured, not changed: sign-off reads +0.050 ns on the routed layout
+       before its last repair, and the last repair had taken 0.029 ns of it by
+       padding two of these registers' inputs for hold, which its margin just
+       under zero now stops. The reference is sign-off's mean clock arrival,
+       taken in each corner's session after the tree (specification, Budgets).
+       A margin of 0.1 ns beyond sign-off's own was not made a target; the
+       path is the grade's narrowest and is listed as a weakness.
+     - sign-off slack at ss (runs 22 and 23), ``scripts/path_classes.tcl``
+   * - G100-2
+     - The early clock on those registers helps the output side
+       (``det_*`` +0.497 ns at the tree stage) at the input side's expense
+       (+0.089 ns), and 0.49 ns is close to the bound that sign-off puts on
+       port registers (0.5 ns with macros, 0.3 ns without).
+     - serious
+     - Not changed. The same registers launch ``det_*`` and read
+       ``det_ready``, and a tree level moves their clock by 0.2 ns or more,
+       more than the 0.08 ns that would balance the two sides (input +0.077 and
+       output +0.231 ns on ``det_data`` with sign-off's wires). Sign-off's clock
+       check passes, and its port skew figure is 0.266 ns. Clocking the read pointer alone at the
+       mean would lift it from +0.050 to the ``det_data`` figure, +0.077 ns,
+       and was not done.
+     - sign-off clocks check (run 22)
+   * - G100-3
+     - The duty-cycle allowance of the half-period bank read is stated as
+       "45/55" without saying which phase shrinks, and the constraints keep a
+       50% waveform, so sign-off never checks the shorter phase.
+     - minor
+     - Fixed in the specification: the chip gives ``clk`` a low phase of at
+       least 4.5 ns, and the 0.5 ns come off the worst bank-read slack, which
+       is +2.416 ns with sign-off's wires (run 22).
+     - ``scripts/path_classes.tcl`` on sign-off's SPEF (run 22)
+   * - G100-4
+     - The read fabric, the known risk of the block, has no budget or slack at
+       10.0 ns.
+     - minor
+     - Fixed: a row in the grade's budgets. With sign-off's wires the capture
+       registers reach the lane's input registers with +2.522 ns, and those
+       reach the interpolator with +0.699 ns (run 22).
+     - ``scripts/path_classes.tcl`` (run 22)
+   * - G100-5
+     - The grade reads four constraint files, and an edit of the shared ones
+       might not rebuild it. ``make check-released`` compares layouts only, and
+       the period variable would survive a sourced file that stops.
+     - minor
+     - The grade's stage inputs name all five of its files, its own two and
+       the three that they read. ``make check-released`` now also compares the
+       constraints as each released layout read them, and the grade's file
+       removes the period variable even when the sourced file stops.
+     - ``make check-released`` (run 20)
+   * - G100-6
+     - The grade has no port table of its own, so ``clk``, ``rst_n`` and the
+       scan ports read 90 MHz figures.
+     - minor
+     - Fixed: a table of the port figures that change in the specification's
+       grade section.
+     - sign-off's sdc check of the port budgets (run 22)
+   * - G100-7
+     - Macros and met4 may move with a reason, but the frozen table holds only
+       pins and outline, and a moved macro or met4 stripe would go unnoticed.
+     - minor
+     - No change needed: ``make abstract-check-grade`` compares the macros'
+       placements and every special net of the grid, met4 and met5 stripes and
+       their supply pins, with A's DEF, and fails on any difference.
+     - ``make abstract-check-grade`` (run 22)
+   * - G100-8
+     - The spare cells, 72 of them flops with a tied clock, serve no function
+       and sit on no scan chain.
+     - minor
+     - Kept: the grade's targets carry the C stepping's spare cells for later
+       metal-only fixes (specification, C1 stepping, for how C1 used them).
+       Spare flops are plain flops, not scan flops, and the chain check counts
+       scan flops only, as in C.
+     - ``make scan-sim-grade``, sign-off (run 22)
+   * - G100-9
+     - The grade shares A's clock tree, so comparing its power with C's alone
+       hides about 5 mW of tree.
+     - minor
+     - Fixed: the grade's power is given beside both B's and C's, scaled by
+       100/90.
+     - sign-off power (run 22)

@@ -12,7 +12,8 @@ design, floorplan and budgets in the specification.
 Status
 ======
 
-This is release 1.2 of the block. The RTL is frozen at commit ``6e01ed5``
+This is release 1.2 of the block, with the 100 MHz grade beside it (section
+The 100 MHz grade). The RTL is frozen at commit ``6e01ed5``
 and the outline at 3,076.48 by 2,197.76 um. The A, B, C and C1 steppings are
 signed off at the release bars (SIGNOFF PASS) by one ``make signoff`` from a
 clean checkout of commit ``556226a`` (run 18), which also ran the own checks
@@ -347,3 +348,47 @@ arcs. The chip must treat both resets as asynchronous inputs, as the block
 does. No chip-level test has used the LEF or Liberty views yet, and the SRAM
 parts of every timing view rest on the macros' typical-only models.
 
+
+The 100 MHz grade
+=================
+
+The 100 MHz grade (``neckar_ciu_100mhz``) is a faster speed grade of the same
+block for chips that run the core clock at 10.0 ns. It drops into the same chip
+floorplan: its outline, pins, pin order, macros, power grid and supply pins are
+those of the A stepping, which the sign-off frozen check and the project's
+abstract check hold it to, and its register map, protocols and reset rules are
+unchanged. Its own synthesis and layout make it a different netlist, so it has
+its own timing models and hand-off views (``make handoff-grade``, folder
+``build/handoff/GRADE/``).
+
+What the chip sees change:
+
+.. table:: The grade against the 90 MHz part
+
+   ==============================  ==========================  ==========================
+   item                            90 MHz part                 100 MHz grade
+   ==============================  ==========================  ==========================
+   ``clk`` period                  11.111 ns                   10.0 ns
+   ``clk`` low phase at the pin    no figure (4.2 ns margin)   at least 4.5 ns
+   detector budget, each side      3.58 ns of ours             2.47 ns of ours, the
+                                                               detector's 7.2 ns unchanged
+   pulse-compressor budget         5.78 ns of ours             4.67 ns of ours
+   scan ports, mode func           4.4 ns                      4.0 ns
+   ``rst_n`` to its synchronizer   11.111 ns                   10.0 ns
+   hold uncertainty                60 ps (B, C, C1)            60 ps
+   maximum transition              1.0 ns (B, C, C1)           1.0 ns
+   ==============================  ==========================  ==========================
+
+The grade's clock tree is the A stepping's kind of tree, deeper than C's: the
+mean ``clk`` arrival at the registers is 5.16 ns at ss, 2.86 ns at tt and
+1.91 ns at ff (sign-off run 23), against C's 2.99, 1.68 and 1.13 ns. The chip's
+clock must be balanced for the grade from its own timing models, as for C. The
+macro power estimates of the specification scale with the clock to 5.56 mW per
+bank and 2.22 mW for the table, and the grade holds its static IR drop within
+3% per rail at those figures (0.42% in sign-off). Its power on the workload is
+115 mW against 104 mW for B at 90 MHz, so the chip's grid and the package see
+about 11% more current from the block.
+
+The ring clock stays at 20 MHz, scan shift at 25 MHz, and the minimum reset
+lengths stay 200 ns at the nominal clocks. The spare cells are those of the C
+stepping, so later metal-only fixes work on the grade as they did on C.

@@ -1106,3 +1106,132 @@ flop (integration notes, section Spare cells). C1 must meet every target that
 C meets: the release sign-off bars, clock power at most 11.0 mW, power at most
 100.0 mW, at most 2,000 hold buffers, C's clock bounds and no new setup
 violation at ss.
+
+100 MHz grade
+-------------
+
+The 100 MHz grade (level ``neckar_ciu_100mhz``) is a faster speed grade of the
+same block. It has the function, ports, outline, pins, pin order, macros and
+power grid of the 90 MHz part, so it drops into the same chip floorplan, and it
+is closed at a 10.0 ns core clock at ss. Every other figure is the B stepping's:
+60 ps of hold uncertainty at every corner, 1.0 ns maximum transition, the ring
+clock at 20 MHz and scan shift at 25 MHz. Hold buffers stay under 8% of the
+cell area, and the grade carries the C stepping's spare cells (36 groups with
+tied inputs) for later metal-only fixes. The throughput stays 2,048 cycles per
+hypothesis, 20.48 us at 100 MHz. Power has no bound. It is reported on the
+workload beside C's scaled by 100/90, and beside B's, whose clock tree the
+grade shares, scaled the same way.
+
+The grade's RTL is the frozen RTL with the patches in ``grade/`` (none so far),
+applied by the build to a copy with its own design description, in which
+``clk`` runs at 10.0 ns. A top-level parameter would not do, because the
+testbench instantiates the top without an override and a design description
+sets no parameter. The constraints (``constraints/neckar_ciu_100mhz_func.sdc``
+and ``constraints/neckar_ciu_100mhz_shift.sdc``) read the B stepping's with the
+core period set to 10.0 ns, so that every bound that follows from the period
+is written from it. Each level names its own constraint files in its build
+rules, so an edit of the grade's constraints rebuilds nothing of A, B, C or C1,
+and a build target (``make check-released``) shows that those four rebuild to
+release 1.2's layouts byte for byte.
+
+Budgets at 10.0 ns
+~~~~~~~~~~~~~~~~~~
+
+The detector's delays are its own and do not shrink with our clock, so our
+share of each detector path falls by the full 1.111 ns.
+
+.. table:: Budgets of the grade
+
+   ==================================  ===========================  ===========================
+   path                                90 MHz part                  100 MHz grade
+   ==================================  ===========================  ===========================
+   ``det_ready`` to the output         3.58 ns                      ``10.0 - 7.2 - 0.33 = 2.47 ns``
+   register's enable
+   output register to ``det_*``        3.58 ns                      2.47 ns
+   ``pc_*`` in and out                 5.78 ns                      ``10.0 - 5.0 - 0.33 = 4.67 ns``
+   ring ports                          24.67 ns                     24.67 ns
+   scan ports, mode ``func``           4.4 ns                       4.0 ns (40% of the period)
+   scan ports, mode ``shift``          16 ns                        16 ns
+   ``rst_n`` to the first              11.111 ns                    10.0 ns
+   synchronizer flop
+   ring to core crossing               11.111 ns                    10.0 ns
+   core to ring crossing               50 ns                        50 ns
+   accumulator loop                    one period                   one period, 10.0 ns
+   bank read, wire and skew            4.19 ns                      3.64 ns, 3.14 ns with a 4.5 ns low phase
+   capture register to lane input      about 10 ns                  about 8.9 ns after clock to output
+   register (read fabric)                                           and setup
+   ==================================  ===========================  ===========================
+
+The bank read keeps its structure: ``5.0 - 0.58 - 0.33 - 0.45 = 3.64 ns`` are
+left for the wire to the capture flop and clock skew. The data travels in the
+low phase of ``clk``, from the macro's falling edge to the next rising edge, so
+a duty-cycle error that shortens the low phase comes straight off that figure.
+The chip must give ``clk`` a low phase of at least 4.5 ns at the block's pin,
+which leaves 3.14 ns. The constraints keep the ideal 50% waveform, so sign-off
+times the bank read with a 5.0 ns low phase, and the 0.5 ns of duty-cycle
+allowance is checked against the worst bank-read slack by hand (run 22). The A
+layout used 1.19 ns of its 4.19 ns on this path (run 08).
+
+``det_ready`` still holds the output register in the cycle in which it arrives.
+Its 2.47 ns pay for the input buffer, the enable tree of the 110 registers that
+it reaches (``det_data``, ``det_valid``, the one-hot read pointer and its lap
+bit), the hold multiplexer in front of each and the setup of a scan flop with
+reset, which is 0.63 to 0.71 ns at ss. The registers that ``det_ready`` enables
+are also the ones that drive ``det_*``, so a clock that reaches them later than
+the mean buys time on the input side and loses as much on the output side.
+
+The ports keep their clocks and edges (interface specification, section
+Ports). Only the figures that follow from the core period change:
+
+.. table:: Port timing that changes in the grade
+
+   ========================  ==========================  ==========================
+   item                      90 MHz part                 100 MHz grade
+   ========================  ==========================  ==========================
+   ``clk``                   11.111 ns (90 MHz)          10.0 ns (100 MHz)
+   ``rst_n``                 11.111 ns to the first      10.0 ns to the first
+                             synchronizer flop           synchronizer flop
+   scan ports, mode func     4.4 ns                      4.0 ns
+   ========================  ==========================  ==========================
+
+The minimum reset lengths are unchanged in cycles (see Minimum reset lengths):
+``rst_n`` needs 4 ``ring_clk`` and 8 ``clk`` cycles, which is 200 ns at the
+nominal clocks (the ring cycles dominate), and ``ring_rst_n`` 4 ``ring_clk``
+cycles.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade is built with the A stepping's scripts from floorplan to finishing,
+on its own synthesized netlist. The floorplan script places the macros and the
+grid as for A, and copies every signal pin, with its box and layer, from A's
+placed DEF (no later stage moves a pin), because its own pin placement follows
+the macro rows and the netlist. The clock tree is A's balanced tree, and the C stepping's spare cells
+are placed before it.
+
+Placed at 10.0 ns (run 19), the frozen netlist failed in two classes, both
+closed by synthesis at the new clock and by repair on the built tree:
+
+.. table:: Path classes at 10.0 ns, worst setup slack at ss
+
+   =====================================  =================  =================  =================
+   class                                  frozen netlist,    frozen netlist,    grade netlist,
+                                          A flow, placed     C flow, tree       A flow, tree
+   =====================================  =================  =================  =================
+   ``det_ready`` to the output register   -0.309 (33)        -0.866 (98)        +0.089
+   interpolator                           -0.406 (12)        -0.722 (38)        +0.212
+   rotator                                +0.023             -0.168 (7)         +0.199
+   FFT                                    -0.037 (1)         -0.020 (1)         +0.194
+   ``pc_*`` ports                         +0.335             -0.180 (1)         +0.172
+   ring to core crossing                  above +0.5         +0.423             +0.314
+   accumulator loops                      above +0.5         +0.425             above +0.398
+   output register to ``det_*``           above +0.5         above +0.5         +0.497
+   =====================================  =================  =================  =================
+
+The count of failing endpoints is in parentheses. The C stepping's tree was not
+taken for the grade: with it, the registers that ``det_ready`` enables are
+clocked 0.57 ns before the mean arrival, and its repair, which changes only the
+cells of failing paths, left the 0.25 ns input buffer of ``det_ready`` in
+place. The A tree's clock reaches them 0.49 ns before the mean, and its repair
+resizes the whole enable path (input buffer ``buf_6``, enable driven by an
+``inv_16``, 1.24 ns from the port to the register's input).

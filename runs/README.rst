@@ -38,6 +38,10 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 18_release_1_2 (B)     sign-off  +0.643   0        +0.118    not read 0     606,961
 18_release_1_2 (C)     sign-off  +0.435   0        +0.060    not read 0     591,120
 18_release_1_2 (C1)    sign-off  +0.434   0        +0.060    none     0     591,120
+21_grade_read (A flow) tree      +0.035   0        +0.150    n/r      n/r   605,636
+21_grade_read (C flow) tree      -0.874   -52.20   +0.021    n/r      n/r   594,769
+21_grade_read (grade)  tree      +0.089   0        +0.026    n/r      n/r   620,530
+22_grade_first_layout  sign-off  +0.050   0        +0.070    not read 0     628,640
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -70,5 +74,10 @@ with the record check but without DRC and LVS (n/r: not run), which the release 
 router had no global-route overflow to read, since only the touched nets were routed. Run 18 is
 release 1.2: one ``make signoff`` from a clean checkout of ``556226a``, A, B, C and C1 at the
 release bars, SIGNOFF PASS on each, every own check and view check passing, and all four layouts
-the same as before. Each run has its record
-in ``NN_name.rst``.
+the same as before. Run 19 tightened the C1 testbench (no layout), and run 20 showed that the
+released revisions rebuild byte for byte after the changes that the 100 MHz grade needed (no new
+layout). Runs 21 on are the 100 MHz grade, timed at 10.0 ns: run 21 placed the frozen netlist
+with the A and C flows and the grade's own netlist with the A flow, read at the tree stage on
+placement estimates (flow figures, n/r: not routed); run 22 is the grade's first layout, whose
+sign-off failed only the transition of the scan enable nets and the record check. Each run has
+its record in ``NN_name.rst``.

@@ -10,6 +10,32 @@ four 512x32 banks and a 256x32 table. One lane processes one hypothesis of a pla
 
 ![neckar_ciu layout](runs/neckar_ciu.png)
 
+## Targets and results
+
+| target | specification | A stepping (runs 08, 16, 18) | B stepping (runs 08, 16, 18) | C stepping (runs 15, 16, 18) | C1 stepping (runs 17, 18) |
+|---|---|---|---|---|---|
+| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) | setup slack +0.434 ns, no new miss |
+| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps | +0.060 ns at 60 ps |
+| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met | met |
+| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.75 ns, hold +0.060 ns at 60 ps | met (sign-off slack) |
+| pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met | met |
+| detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met | met |
+| ring ports, north | 25 ns in and out | met | met | met | met |
+| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) | met at 1.0 ns (sign-off electrical) |
+| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.85% | 0.85% |
+| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  | metal only: 14 spares wired, 24 ties cut, 0 cells added, moved or resized |
+| outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) | C's outline, pins, pin order and base layers, met5 and via4 (frozen) |
+| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; 49 nets rerouted |
+| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.35% (6.4 mV) at 99 mW | met (sign-off ir) |
+| throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL | 2,048 (patched RTL, bench run workload) |
+| cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  | 36,835 synthesized from the patched RTL (sign-off's reference) |
+| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.52 mW | 10.53 mW |
+| C: total power, workload | at most 100.0 mW | | 104.20 mW | 98.86 mW | 98.88 mW |
+| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | 3.393 ns (mean 2.991) | 3.396 ns |
+| C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 | 8 |
+| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,158 | 1,158 |
+| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | 0.304 ns | 0.305 ns |
+
 ## Release 1.2
 
 This is release 1.2 of the block: the A, B, C and C1 steppings of commit `556226a` (RTL frozen at
@@ -38,31 +64,15 @@ against ten, scan shift through all eight chains, and equivalence with the RTL. 
 C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
 
 
-## Targets and results
+## 100 MHz grade
 
-| target | specification | A stepping (runs 08, 16, 18) | B stepping (runs 08, 16, 18) | C stepping (runs 15, 16, 18) | C1 stepping (runs 17, 18) |
-|---|---|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) | setup slack +0.434 ns, no new miss |
-| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps | +0.060 ns at 60 ps |
-| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met | met |
-| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.75 ns, hold +0.060 ns at 60 ps | met (sign-off slack) |
-| pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met | met |
-| detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met | met |
-| ring ports, north | 25 ns in and out | met | met | met | met |
-| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) | met at 1.0 ns (sign-off electrical) |
-| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.85% | 0.85% |
-| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  | metal only: 14 spares wired, 24 ties cut, 0 cells added, moved or resized |
-| outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) | C's outline, pins, pin order and base layers, met5 and via4 (frozen) |
-| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; 49 nets rerouted |
-| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.35% (6.4 mV) at 99 mW | met (sign-off ir) |
-| throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL | 2,048 (patched RTL, bench run workload) |
-| cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  | 36,835 synthesized from the patched RTL (sign-off's reference) |
-| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.52 mW | 10.53 mW |
-| C: total power, workload | at most 100.0 mW | | 104.20 mW | 98.86 mW | 98.88 mW |
-| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | 3.393 ns (mean 2.991) | 3.396 ns |
-| C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 | 8 |
-| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,158 | 1,158 |
-| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | 0.304 ns | 0.305 ns |
+The 100 MHz grade, level `neckar_ciu_100mhz`, is the same RTL closed at a 10.0 ns clock in the
+A stepping's footprint (outline, pins, pin order, macros and power grid), so it drops into the
+same chip floorplan. It is synthesized at the new clock and laid out with the A stepping's
+scripts, with C's spare cells, and ends with the B stepping's ECO script as its last repair
+(`make layout-grade`; specification, section 100 MHz grade). It needs no RTL change. Its first
+layout (run 22) passed every sign-off check but the transition of the scan enable nets and the
+record check. The grade is not signed off yet.
 
 ## C1 stepping
 
