@@ -211,8 +211,9 @@ dict for {name inst} $clock_cells { $inst setDoNotTouch 0 }
 for {set round 1} {1} {incr round} {
   extract_corners [list slow $eco_dir/slew.spef fast $eco_dir/slew_fast.spef]
   set report $report_dir/slew_$round.rpt
+  set check_limit [expr {[info exists eco(slew_check_limit)] ? [list SLEW_LIMIT=$eco(slew_check_limit)] : {}}]
   open_check SLEW_DEF [file join $flow_root eco slew_check.tcl] slew_$round SLEW_REPORT=$report \
-    SLEW_SPEF_SLOW=$eco_dir/slew.spef SLEW_SPEF_FAST=$eco_dir/slew_fast.spef "SLEW_SDC=$func_sdc $shift_sdc"
+    SLEW_SPEF_SLOW=$eco_dir/slew.spef SLEW_SPEF_FAST=$eco_dir/slew_fast.spef "SLEW_SDC=$func_sdc $shift_sdc" {*}$check_limit
   set loads [dict create]
   set file [open $report]
   while {[gets $file line] >= 0} {

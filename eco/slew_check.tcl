@@ -17,5 +17,9 @@ set ::clock_tree_built 1
 file delete $::env(SLEW_REPORT)
 foreach sdc $::env(SLEW_SDC) {
   read_sdc $sdc
+  # A check limit below the constraints' leaves room for another extraction of the same wires.
+  if {[info exists ::env(SLEW_LIMIT)]} {
+    set_max_transition $::env(SLEW_LIMIT) [current_design]
+  }
   report_check_types -max_slew -violators >> $::env(SLEW_REPORT)
 }

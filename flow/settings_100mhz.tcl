@@ -17,3 +17,8 @@ set ir(table_mw) 2.22
 # det_valid and read_row[6], and took 0.029 ns from the det_ready paths (run 22). Just under zero
 # it repairs only what fails.
 set eco(hold_margin) -0.01
+
+# Sign-off read the scan enable nets 7% slower than the ECO's check did on the router's own
+# extraction (1.158 against 1.08 ns on u_bank_b0.u_write_gate.u_cell/SCE), and nine more pins at
+# 1.001 ns that the check passed (run 22), so the check holds the nets to 0.92 ns.
+set eco(slew_check_limit) 0.92
