@@ -15,6 +15,22 @@ neckar_ciu,setup_slack_ns,0.642526
 neckar_ciu,synth_cells,36468
 neckar_ciu,timed_endpoints,55503
 neckar_ciu,wire_length_um,2.85083e+06
+neckar_ciu_100mhz,bench_activity_end_ns,555235
+neckar_ciu_100mhz,bench_activity_start_ns,259914
+neckar_ciu_100mhz,bench_cycles_per_hypothesis,2048
+neckar_ciu_100mhz,cell_area_um2,628687
+neckar_ciu_100mhz,core_area_um2,6.65038e+06
+neckar_ciu_100mhz,die_area_um2,6.76136e+06
+neckar_ciu_100mhz,excepted_endpoints,9482
+neckar_ciu_100mhz,exceptions,11
+neckar_ciu_100mhz,hold_slack_ns,0.07032
+neckar_ciu_100mhz,max_delays_ns,100
+neckar_ciu_100mhz,period_ns,10
+neckar_ciu_100mhz,power_mw,115.149
+neckar_ciu_100mhz,setup_slack_ns,0.050195
+neckar_ciu_100mhz,synth_cells,37298
+neckar_ciu_100mhz,timed_endpoints,55503
+neckar_ciu_100mhz,wire_length_um,2.88231e+06
 neckar_ciu_b,bench_activity_end_ns,587022
 neckar_ciu_b,bench_activity_start_ns,259914
 neckar_ciu_b,bench_cycles_per_hypothesis,2048
