@@ -633,13 +633,15 @@ G100-9. Runs 20 to 22 hold the checks and layouts that cover them.
        that routing moves. The reference of the port budgets is not defined in
        the plan.
      - serious
-     - Measured, not changed: sign-off reads +0.050 ns on the routed layout
-       before its last repair, and the last repair had taken 0.029 ns of it by
-       padding two of these registers' inputs for hold, which its margin just
-       under zero now stops. The reference is sign-off's mean clock arrival,
-       taken in each corner's session after the tree (specification, Budgets).
-       A margin of 0.1 ns beyond sign-off's own was not made a target; the
-       path is the grade's narrowest and is listed as a weakness.
+     - Measured, not changed: sign-off reads +0.050 ns before and after the
+       last repair, whose first try had taken 0.029 ns by padding two of these
+       registers' inputs for hold (its margin just under zero now stops that).
+       The 0.49 ns is on-chip variation, not skew: sign-off's reference register
+       (``read_row[42]``, on the same leaf) is taken late at 5.419 ns and the
+       capturing register early at 4.855 ns, with no reconvergence credit, so
+       the reviewer's derate case is what happens. A shorter tree would give
+       back about 0.2 ns. A margin of 0.1 ns beyond sign-off's own was not made
+       a target, and the path is listed as the grade's narrowest.
      - sign-off slack at ss (runs 22 and 23), ``scripts/path_classes.tcl``
    * - G100-2
      - The early clock on those registers helps the output side
@@ -647,13 +649,12 @@ G100-9. Runs 20 to 22 hold the checks and layouts that cover them.
        (+0.089 ns), and 0.49 ns is close to the bound that sign-off puts on
        port registers (0.5 ns with macros, 0.3 ns without).
      - serious
-     - Not changed. The same registers launch ``det_*`` and read
-       ``det_ready``, and a tree level moves their clock by 0.2 ns or more,
-       more than the 0.08 ns that would balance the two sides (input +0.077 and
-       output +0.231 ns on ``det_data`` with sign-off's wires). Sign-off's clock
-       check passes, and its port skew figure is 0.266 ns. Clocking the read pointer alone at the
-       mean would lift it from +0.050 to the ``det_data`` figure, +0.077 ns,
-       and was not done.
+     - Not changed. The registers are not clocked early: the 0.49 ns is
+       on-chip variation (G100-1), and sign-off's port skew figure, the real
+       spread of the port registers against the mean, is 0.266 ns. A later
+       clock on ``det_data`` would move work to the output side, which sign-off
+       reads at +0.634 ns, but a tree level adds 0.2 ns or more and would take
+       the port skew past 0.3 ns. Not tried.
      - sign-off clocks check (run 22)
    * - G100-3
      - The duty-cycle allowance of the half-period bank read is stated as

@@ -1207,7 +1207,13 @@ on its own synthesized netlist. The floorplan script places the macros and the
 grid as for A, and copies every signal pin, with its box and layer, from A's
 placed DEF (no later stage moves a pin), because its own pin placement follows
 the macro rows and the netlist. The clock tree is A's balanced tree, and the C stepping's spare cells
-are placed before it.
+are placed before it. The B stepping's ECO script is the last stage, on the
+routed database. It repairs what the flow leaves at the grade's limits, chiefly
+the transition of the scan enable nets, which the constraints hold constant in
+both modes so that no repair of the flow sees them. Its slew check holds those
+nets to 0.92 ns, because sign-off's extraction read them up to 7% slower than
+the router's, and its hold margin is just under zero, so that it pads no
+register input on the ``det_ready`` paths (run 22).
 
 Placed at 10.0 ns (run 19), the frozen netlist failed in two classes, both
 closed by synthesis at the new clock and by repair on the built tree:
@@ -1229,9 +1235,18 @@ closed by synthesis at the new clock and by repair on the built tree:
    =====================================  =================  =================  =================
 
 The count of failing endpoints is in parentheses. The C stepping's tree was not
-taken for the grade: with it, the registers that ``det_ready`` enables are
-clocked 0.57 ns before the mean arrival, and its repair, which changes only the
-cells of failing paths, left the 0.25 ns input buffer of ``det_ready`` in
-place. The A tree's clock reaches them 0.49 ns before the mean, and its repair
-resizes the whole enable path (input buffer ``buf_6``, enable driven by an
-``inv_16``, 1.24 ns from the port to the register's input).
+taken for the grade: its repair, which changes only the cells of failing paths,
+left the 0.25 ns input buffer of ``det_ready`` in place and 115 transition
+violations, and its tree put the registers that ``det_ready`` enables about
+0.26 ns before the others. The A flow's repair resizes the whole enable path
+(input buffer ``buf_6``, enable driven by an ``inv_16``, 1.24 ns from the port
+to the register's input).
+
+Both trees lose part of the detector budget to on-chip variation. The port
+budgets count from a register's clock arrival taken late (5% up), the register
+that ``det_ready`` reaches is timed with its arrival taken early (5% down), and
+the two share no reconvergence credit. On the grade's tree, 5.16 ns deep at ss,
+that costs 0.56 ns of the 2.47 ns although both registers hang on the same leaf
+(reference ``read_row[42]`` at 5.419 ns, capture ``read_row[1]`` at 4.855 ns,
+run 23). A tree of C's depth, about 3 ns, would cost about 0.3 ns, so a shorter
+tree is the lever that is left on this path.

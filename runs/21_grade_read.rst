@@ -48,15 +48,20 @@ multiplexer into ``read_row[22]``, a scan flop with reset whose setup is
 
 The A flow's repair on the built tree resized the whole path (port buffer
 ``buf_6``, the enable driven by an ``inv_16``) and closed it. C's repair changes
-only the cells of failing paths and left the ``buf_1`` in place, and C's tree
-clocks the queue's registers 0.566 ns before the register that the port
-budgets count from (arrival 2.696 against 3.262 ns). The A tree clocks them
-0.49 ns early as well, which both trees pay in full on this path.
+only the cells of failing paths and left the ``buf_1`` in place. The capturing
+registers' clock read 0.566 ns before the register that the port budgets count
+from in C's tree (2.696 against 3.262 ns) and 0.49 ns in A's (4.954 against
+5.440 ns). This run took both as skew. Run 23 shows that A's figure is on-chip
+variation: the reference is taken with the late derate and the capturing
+register with the early one, with no reconvergence credit between them, on a
+tree 5.1 ns deep. C's figure holds about 0.31 ns of the same on its 3.1 ns
+tree and about 0.26 ns of real skew.
 
 Interpolator. The worst path runs from ``range_fraction[3]`` through a fanout
 of 17 on a ``buf_2`` (0.70 ns) into a chain of four full adders (0.97, 0.78,
 1.11, 1.11 ns at ss) and a carry-propagate adder into ``far_row[0][15]``. C's
-tree adds 0.49 ns of skew against it (launch 3.209, capture 2.722 ns). The
+tree puts 0.49 ns between launch and capture, on-chip variation included
+(3.209 against 2.722 ns). The
 grade's synthesis at 10.0 ns maps the adders for the new clock (37,307 cells
 against 36,477, estimate met with 0.09 ns to spare), and placed with ideal
 clocks the grade's netlist meets everywhere (+0.118 ns).
@@ -64,10 +69,11 @@ clocks the grade's netlist meets everywhere (+0.118 ns).
 What was decided. No class needs an RTL change: synthesis at the new clock and
 the A flow's repair on its tree close every class, with ``det_ready`` the
 narrowest. The grade takes the A flow, with A's pins and C's spare cells. C's
-tree was not taken, because it puts the ``det_ready`` registers 0.57 ns before
-the port reference (the sign-off bound on port registers is 0.5 ns with
-macros, 0.3 ns without) and its repair leaves 115 transition violations and the
-port buffer to the routing stage. Its lower clock power (10.5 against 15.5 mW at
+tree was not taken, because its repair leaves 115 transition violations and the
+port buffer to the routing stage, and its tree put the ``det_ready`` registers
+about 0.26 ns before the others. (This run read C's whole 0.57 ns as skew,
+against a sign-off bound on port registers of 0.5 ns with macros. Run 23 corrects
+that reading, and a shorter tree would in fact lose less to on-chip variation.) Its lower clock power (10.5 against 15.5 mW at
 90 MHz) is given up, since the grade has no power bound.
 
 Not checked here: hold at ff (the class report is setup at ss only), and the

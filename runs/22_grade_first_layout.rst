@@ -57,7 +57,12 @@ Other classes with sign-off's wires (``scripts/path_classes.tcl``): the bank
 read +2.416 ns, the capture registers to the lane's input registers +2.522 ns,
 those to the interpolator +0.699 ns, the interpolator +0.333 ns, the FFT
 +0.227 ns, the accumulator loops +0.813 ns, the ring to core crossing
-+0.758 ns, ``pc_*`` +0.385 ns and the outputs to ``det_*`` +0.231 ns.
++0.758 ns, ``pc_*`` +0.385 ns and the outputs to ``det_*`` +0.231 ns. These
+come from the flow's timer on sign-off's SPEF. Internal paths agree with
+sign-off to the picosecond, but port paths count from a reference register that
+each session picks for itself: sign-off took ``u_queue.read_row[42]`` and read
+the outputs to ``det_*`` at +0.634 ns, the flow's session took a register of
+the interpolator and read +0.231 ns. The input side agrees (+0.050 ns).
 
 Memory. The machine's used memory, sampled every 30 s, peaked at 29.1 GB, with
 a rebuild of the released revisions and one of the grade running beside the

@@ -12,29 +12,29 @@ four 512x32 banks and a 256x32 table. One lane processes one hypothesis of a pla
 
 ## Targets and results
 
-| target | specification | A stepping (runs 08, 16, 18) | B stepping (runs 08, 16, 18) | C stepping (runs 15, 16, 18) | C1 stepping (runs 17, 18) |
-|---|---|---|---|---|---|
-| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) | setup slack +0.434 ns, no new miss |
-| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps | +0.060 ns at 60 ps |
-| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met | met |
-| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.75 ns, hold +0.060 ns at 60 ps | met (sign-off slack) |
-| pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met | met |
-| detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met | met |
-| ring ports, north | 25 ns in and out | met | met | met | met |
-| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) | met at 1.0 ns (sign-off electrical) |
-| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.85% | 0.85% |
-| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  | metal only: 14 spares wired, 24 ties cut, 0 cells added, moved or resized |
-| outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) | C's outline, pins, pin order and base layers, met5 and via4 (frozen) |
-| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; 49 nets rerouted |
-| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.35% (6.4 mV) at 99 mW | met (sign-off ir) |
-| throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL | 2,048 (patched RTL, bench run workload) |
-| cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  | 36,835 synthesized from the patched RTL (sign-off's reference) |
-| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.52 mW | 10.53 mW |
-| C: total power, workload | at most 100.0 mW | | 104.20 mW | 98.86 mW | 98.88 mW |
-| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | 3.393 ns (mean 2.991) | 3.396 ns |
-| C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 | 8 |
-| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,158 | 1,158 |
-| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | 0.304 ns | 0.305 ns |
+| target | specification | A stepping (runs 08, 16, 18) | B stepping (runs 08, 16, 18) | C stepping (runs 15, 16, 18) | C1 stepping (runs 17, 18) | 100 MHz grade (runs 22, 23) |
+|---|---|---|---|---|---|---|
+| core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) | setup slack +0.434 ns, no new miss | 100 MHz (10.0 ns): setup slack +0.050 ns (det_ready input) |
+| hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps | +0.060 ns at 60 ps | +0.070 ns at 60 ps |
+| ring clock, asynchronous | 20 MHz | met (crossings bounded, synchronizers checked) | met | met | met | met |
+| scan shift, mode `shift` | 25 MHz | setup +10.85 ns, hold +0.147 ns | setup +10.85 ns, hold +0.118 ns at 60 ps | setup +9.75 ns, hold +0.060 ns at 60 ps | met (sign-off slack) | setup +10.37 ns, hold +0.070 ns at 60 ps |
+| pulse-compressor ports, west | 5.0 ns in and out | met (sign-off sdc and slack) | met | met | met | met |
+| detector ports, east | 7.2 ns out, 7.2 ns in on `det_ready` | met | met | met | met | met (our share 2.47 ns on each side) |
+| ring ports, north | 25 ns in and out | met | met | met | met | met |
+| maximum transition | 1.5 ns (A), 1.0 ns (B) | worst 0.960 ns | worst 0.960 ns | met at 1.0 ns (sign-off electrical) | met at 1.0 ns (sign-off electrical) | met at 1.0 ns (sign-off electrical) |
+| hold buffers | under 8% of cell area | 2.71% | 2.71% | 0.85% | 0.85% | 2.86% |
+| ECO size | at most 3% of instances | | 24 added, 12 resized, 0 removed: 0.075% of 48,216 |  | metal only: 14 spares wired, 24 ties cut, 0 cells added, moved or resized | last repair: 3 buffers added, 0.01% of 52,158 |
+| outline | 1.4:1 at 45% starting utilization | 3,076.48 x 2,197.76 um (1.3998:1, 44.99%), frozen | same outline (frozen) | same outline, pins, pin order (frozen) and macros and grid (abstract check) | C's outline, pins, pin order and base layers, met5 and via4 (frozen) | A's outline, pins, pin order (frozen) and macros, grid and supply pins (abstract check); 45.05% starting utilization |
+| routing layers | signals met1 to met4, grid met4 and met5 | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; ports, pins, pin order, outline and clock tree unchanged | met, 0 DRC markers, LVS clean | met, 0 DRC markers, LVS clean; 49 nets rerouted | met, 0 DRC markers, LVS clean |
+| static IR drop per rail | 3% | 0.38% (6.9 mV) at 104 mW | 0.38% (6.9 mV) at 104 mW | 0.35% (6.4 mV) at 99 mW | met (sign-off ir) | 0.42% (7.6 mV), macros at 5.56 and 2.22 mW |
+| throughput | 2,048 cycles per hypothesis | 2,048 (bench run workload) | same RTL | same RTL | 2,048 (patched RTL, bench run workload) | 2,048 at 10.0 ns (20.48 us) |
+| cells | about 36,000 | 36,468 synthesized, `LANES = 1` | |  | 36,835 synthesized from the patched RTL (sign-off's reference) | 37,298 synthesized at 10.0 ns |
+| C: clock power, workload | at most 11.0 mW | | 15.49 mW | 10.52 mW | 10.53 mW | 16.03 mW (no bound; B and C scaled by 100/90: 17.2 and 11.7 mW) |
+| C: total power, workload | at most 100.0 mW | | 104.20 mW | 98.86 mW | 98.88 mW | 115.15 mW (no bound; B and C scaled: 115.8 and 109.8 mW) |
+| C: clk insertion at ss, every sink | at most 3.5 ns | 5.108 ns | 5.108 ns | 3.393 ns (mean 2.991) | 3.396 ns | 5.354 ns (mean 5.148), A's kind of tree |
+| C: cells from the clk pin to a sink | at most 10 | 16 | 16 | 8 | 8 | 15 to 17 |
+| C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,158 | 1,158 | 3,508 |
+| C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | 0.304 ns | 0.305 ns | not a target of the grade |
 
 ## Release 1.2
 
@@ -71,8 +71,13 @@ A stepping's footprint (outline, pins, pin order, macros and power grid), so it 
 same chip floorplan. It is synthesized at the new clock and laid out with the A stepping's
 scripts, with C's spare cells, and ends with the B stepping's ECO script as its last repair
 (`make layout-grade`; specification, section 100 MHz grade). It needs no RTL change. Its first
-layout (run 22) passed every sign-off check but the transition of the scan enable nets and the
-record check. The grade is not signed off yet.
+layout (run 22) passed every sign-off check but the transition of the scan enable nets; with the
+last repair in place, the recorded sign-off run of commit `813dcb4` (run 23) ended in SIGNOFF
+PASS, 30 checks passed, and every own check of the grade passes. The grade's column below comes
+from runs 22 and 23. The grade has not yet been signed off at the release bars from a clean
+checkout, so release 1.3 is not declared; `make signoff` now includes it. Its narrowest path is
+`det_ready` into the read pointer, +0.050 ns at ss, where on-chip variation on the 5.1 ns clock
+tree takes 0.56 ns of the 2.47 ns budget (run 23).
 
 ## C1 stepping
 
@@ -91,7 +96,7 @@ that remain are listed below.
 
 ## Hand-off views
 
-Four revisions are handed over, all four in release 1.2. The integration notes describe the views, the clock insertion delay, C's spare cells and
+Four revisions are handed over, all four in release 1.2, and the 100 MHz grade beside them. The integration notes describe the views, the clock insertion delay, C's spare cells and
 the pins.
 
 | revision | built by | views by | folder |
@@ -100,6 +105,7 @@ the pins.
 | B stepping | `make eco` | `make handoff-b` | `build/handoff/B/` |
 | C stepping | `make layout-c` | `make handoff-c` | `build/handoff/C/` |
 | C1 stepping | `make eco-c1` | `make handoff-c1` | `build/handoff/C1/` |
+| 100 MHz grade | `make layout-grade` | `make handoff-grade` | `build/handoff/GRADE/` |
 
 Each folder holds the GDS, the LEF abstract, Liberty and SPEF for ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95, the netlist with and without supply pins, the SDC of each mode and the detector pin
@@ -113,11 +119,12 @@ comes from OpenROAD's extractor, as sign-off's does (commit `570b34b`).
 | `rtl/` | SystemVerilog, one module per file; top `neckar_ciu` |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | self-checking top-level testbench (12 runs) and simulation models of the SRAM macros |
-| `constraints/` | SDC by mode: `func`, `shift`, and the B stepping's `b_func`, `b_shift` |
+| `constraints/` | SDC by mode: `func`, `shift`, the B stepping's `b_func`, `b_shift`, and the 100 MHz grade's `100mhz_func`, `100mhz_shift` |
 | `flow/` | one layout script per stage: floorplan, scan, grid, placement, clock tree, routing, finish; the C stepping's own clock tree, spare cells and settings (`stepping_c.mk` drives them) |
-| `eco/` | the B stepping's timing ECO on the routed A database, and the C1 stepping's patches (`eco/c1/`) and metal-only ECO on the routed C database |
+| `eco/` | the B stepping's timing ECO on the routed A database (also the 100 MHz grade's last repair), and the C1 stepping's patches (`eco/c1/`) and metal-only ECO on the routed C database |
+| `grade/` | RTL patches of the 100 MHz grade (none needed), applied to a copy by `grade_100mhz.mk` |
 | `scripts/` | own checks (floorplan and scan targets, reset X check, scan shift, clock tree, hold buffers, hand-off views), the path report and the pictures |
-| `signoff/` | sign-off configurations of the four revisions and the locked limits (no pending list while nothing is open) |
+| `signoff/` | sign-off configurations of the four revisions and the 100 MHz grade, the locked limits, and the pending list while something is open |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, a record of each run that decided something, pictures and report excerpts |
 | `tools/` | tool-specific make includes and scripts, with versions and which tool runs each step |
@@ -130,18 +137,43 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, equivalence of the placed netlist, the early sign-off run |
+| `make ci` | the test command: model self-test, the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check, equivalence of the placed netlist, the early sign-off run; for the 100 MHz grade its lock, design, bench and mutant checks, its flow through placement and its early sign-off run |
 | `make layout` | synthesis to GDS of the A stepping in `build/flow/` |
 | `make eco` | the B stepping from the routed A database in `build/eco/` |
-| `make signoff` | the release run: the four revisions from a clean checkout, their sign-off runs at the release bars (two at a time where memory allows), the own checks, the hand-off views and the path report |
+| `make signoff` | the release run: the four revisions and the grade from a clean checkout, their sign-off runs at the release bars (A with B and C with C1 two at a time where memory allows, the grade alone), the own checks, the hand-off views and the path report |
 | `make layout-c` | the C stepping on A's placement in `build/flow_c/` |
 | `make own-checks-c` | C's abstract check against A, clock report with C's bounds, hold buffers, scan shift, equivalence |
 | `make eco-c1` | the C1 stepping on the routed C database in `build/c1/` (`make c1-source` writes the patched sources, `make synth-c1` synthesizes them) |
 | `make own-checks-c1` | C1's abstract check, clock report with C's bounds, hold buffers, scan shift, equivalence with the patched RTL, reset X check, mask list against C |
-| `make handoff` | the hand-off views of the four revisions |
+| `make layout-grade` | the 100 MHz grade: synthesis of its source copy at 10.0 ns, layout with A's scripts, A's pins and C's spare cells, and the last repair, in `build/grade/` |
+| `make own-checks-grade` | the grade's floorplan and scan check, abstract check against A, clock report, hold buffers, scan shift, equivalence with its RTL, reset X check |
+| `make signoff-grade` | the grade's sign-off run (`signoff/neckar_ciu_100mhz.toml`) |
+| `make check-released` | rebuilds A, B, C and C1 and compares their DEFs and the constraints that their layouts read with release 1.2's, byte for byte |
+| `make handoff` | the hand-off views of the four revisions and the grade |
 | `make paths` | worst paths of each revision, mode and corner, the bank read and accumulator paths, and the endpoints under exceptions |
 
 ## Open items and known weaknesses
+
+- The 100 MHz grade is signed off by a recorded run (run 23), not yet at the release bars from a
+  clean checkout; release 1.3 waits for that `make signoff`.
+- The grade's narrowest path, `det_ready` into the read pointer, meets by +0.050 ns at ss. Its
+  port reference register is taken with the late derate and the capturing register with the early
+  one, on a clock tree 5.1 ns deep, so on-chip variation takes 0.56 ns of the 2.47 ns budget
+  although both registers hang on the same leaf (run 23). A tree of C's depth would give back about
+  0.2 ns; the grade keeps A's kind of tree, because C's tree and repair missed by 0.866 ns on this
+  path at 10.0 ns (run 21), and a shorter tree for the grade was not tried.
+- With A's kind of tree the grade draws 16.0 mW of clock power and 115 mW in all on the workload,
+  in line with B scaled to 100 MHz and 5 mW above C scaled (run 22).
+- The grade's last repair holds its slew check to 0.92 ns because sign-off's extraction read the
+  scan enable nets 7% slower than the router's on one layout (run 22); the margin rests on that one
+  comparison. Its hold margin is just under zero, so the repair leaves ends that the router's
+  timer reads within 0.01 ns of a hold miss; sign-off reads +0.070 ns.
+- The grade's constraints keep a 50% waveform, so sign-off times the half-period bank read with a
+  5.0 ns low phase. The 0.5 ns allowance for a 4.5 ns low phase is checked by hand against the
+  worst bank-read slack (+2.416 ns, run 23).
+- Port paths in the flow's own reports count from a reference register that each session picks,
+  which need not be sign-off's: on the grade the outputs to `det_*` read +0.231 ns in the flow's
+  timer and +0.634 ns in sign-off on the same SPEF (run 22). Internal paths agree.
 
 - C's latest `clk` sink is 3.393 ns at ss against its bound of 3.5 (run 15). Routing moves that
   figure by about 0.1 ns either way (run 15, trials t34 and t35), so a later change of C's tree or
@@ -171,9 +203,10 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
 - The ECO of C1 finds six existing nets of C by their generated names. Each is checked against its
   driver, and the equivalence of C1 with the patched RTL proves what each carries.
 - Sign-off's mutant draw on the patched RTL held no mutant of the new lines; 19 hand mutants of the
-  new logic all fail the patched bench (run 17). The bench's set and clear sweep assumes that a
-  status write takes as many core cycles from its first ring word as a control write, and the cycle
-  in which a read first sees the bit is not checked exactly.
+  new logic all fail the patched bench (run 17). The bench now checks the cycle in which a STATUS
+  read first sees `OUTPUT_STALL` (run 19), but its set-wins trials still assume that a status
+  write takes as many core cycles from its first ring word as a control write. The C1 sign-off run
+  with the tightened bench is left to the next release run.
 - The power figures of C's trials come from an estimate (`scripts/power_estimate.tcl`) that reads
   the workload activity of an earlier sign-off run; it read 5% above sign-off on run 11's layout.
 - The hold repair of the flow pads ends that meet hold narrowly whenever its margin is zero or more
@@ -199,10 +232,10 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   a reset shorter than the specified minimum, so no specified input shows it; this rests on
   reasoning and on runs, not on a proof. The mutant check passes with 29 of 30 and 18 of 20.
 - Sign-off's RTL comparison leaves compare points to 20,000 random cycles: in run 18, 586 of 37,785
-  on A and on B, 584 on C and 587 of 37,791 on C1 (in run 16, 455 on A, 586 on B and 454 on C; the
+  on A and on B, 584 on C and 587 of 37,791 on C1, and 455 of 37,785 on the grade in run 23 (in run 16, 455 on A, 586 on B and 454 on C; the
   draw is random). Our own equivalence step proves the placed and the routed A netlists, the B
-  netlist and the routed C netlist equal to the RTL, and the routed C1 netlist equal to the patched
-  RTL, with no open compare point, with `scan_en` held at 0, glitches on clocks and resets not
+  netlist and the routed C netlist equal to the RTL, the routed C1 netlist equal to the patched
+  RTL and the routed grade netlist equal to the grade's RTL (run 23), with no open compare point, with `scan_en` held at 0, glitches on clocks and resets not
   looked for and the macros compared at their pins (runs 08, 16 and 18).
 - The SRAM macros have typical-only timing and power views. Every path through them, and the power
   and IR figures, are estimates; the DRC deck treats the macros as black boxes and did not check
