@@ -66,3 +66,10 @@ though the key was older than both targets. A nine-line makefile shows it:
 ``.NOTINTERMEDIATE`` did not change it. Naming the key files as explicit
 targets (no recipe, the pattern still supplies it) did, and ``views.mk`` now
 does that for each revision.
+
+On the grade's views the fix holds: ``make handoff-grade`` wrote them once
+(4 min 42 s, view check 34 of 34), a second ``make handoff-grade`` and then
+``make paths-grade`` ran no view session at all (0 runs of the layout tool
+for views), and the path report read the views as written. The released
+revisions' views were not rebuilt in this session, so the fix is not yet seen
+on them; the release run will show it.

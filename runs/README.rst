@@ -42,6 +42,7 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 21_grade_read (C flow) tree      -0.874   -52.20   +0.021    n/r      n/r   594,769
 21_grade_read (grade)  tree      +0.089   0        +0.026    n/r      n/r   620,530
 22_grade_first_layout  sign-off  +0.050   0        +0.070    not read 0     628,640
+23_grade_signoff       sign-off  +0.050   0        +0.070    not read 0     628,687
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -79,5 +80,6 @@ released revisions rebuild byte for byte after the changes that the 100 MHz grad
 layout). Runs 21 on are the 100 MHz grade, timed at 10.0 ns: run 21 placed the frozen netlist
 with the A and C flows and the grade's own netlist with the A flow, read at the tree stage on
 placement estimates (flow figures, n/r: not routed); run 22 is the grade's first layout, whose
-sign-off failed only the transition of the scan enable nets and the record check. Each run has
-its record in ``NN_name.rst``.
+sign-off failed only the transition of the scan enable nets and the record check; run 23 is the
+same layout after the grade's last repair, signed off with the record check (SIGNOFF PASS). Each
+run has its record in ``NN_name.rst``.
