@@ -640,7 +640,8 @@ G100-9. Runs 20 to 22 hold the checks and layouts that cover them.
        (``read_row[42]``, on the same leaf) is taken late at 5.419 ns and the
        capturing register early at 4.855 ns, with no reconvergence credit, so
        the reviewer's derate case is what happens. A shorter tree would give
-       back about 0.2 ns. A margin of 0.1 ns beyond sign-off's own was not made
+       back about 0.2 ns. C's tree on the grade (run 24) read +0.113 ns in the
+       flow but failed sign-off's clock-pin transition on one leaf. A margin of 0.1 ns beyond sign-off's own was not made
        a target, and the path is listed as the grade's narrowest.
      - sign-off slack at ss (runs 22 and 23), ``scripts/path_classes.tcl``
    * - G100-2

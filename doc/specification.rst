@@ -1249,4 +1249,7 @@ the two share no reconvergence credit. On the grade's tree, 5.16 ns deep at ss,
 that costs 0.56 ns of the 2.47 ns although both registers hang on the same leaf
 (reference ``read_row[42]`` at 5.419 ns, capture ``read_row[1]`` at 4.855 ns,
 run 23). A tree of C's depth, about 3 ns, would cost about 0.3 ns, so a shorter
-tree is the lever that is left on this path.
+tree is the lever that is left on this path. Built on C's tree (run 24), the
+grade read +0.113 ns on this path in the flow, but one of C's leaves, spread
+over port B's address registers, gave three clock pins a 179 ps edge at tt
+against sign-off's 150 ps, so the grade keeps A's tree for now.

@@ -43,6 +43,7 @@ Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area
 21_grade_read (grade)  tree      +0.089   0        +0.026    n/r      n/r   620,530
 22_grade_first_layout  sign-off  +0.050   0        +0.070    not read 0     628,640
 23_grade_signoff       sign-off  +0.050   0        +0.070    not read 0     628,687
+24_grade_c_tree        sign-off  see 24   see 24   see 24    not read see 24 602,399
 ====================== ========= ======== ======== ========= ======== ===== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
@@ -81,5 +82,6 @@ layout). Runs 21 on are the 100 MHz grade, timed at 10.0 ns: run 21 placed the f
 with the A and C flows and the grade's own netlist with the A flow, read at the tree stage on
 placement estimates (flow figures, n/r: not routed); run 22 is the grade's first layout, whose
 sign-off failed only the transition of the scan enable nets and the record check; run 23 is the
-same layout after the grade's last repair, signed off with the record check (SIGNOFF PASS). Each
-run has its record in ``NN_name.rst``.
+same layout after the grade's last repair, signed off with the record check (SIGNOFF PASS); run 24
+built the grade on the C stepping's clock tree, whose sign-off failed the clock-pin transition at
+tt on one leaf, and was not taken. Each run has its record in ``NN_name.rst``.

@@ -161,7 +161,10 @@ sign-off command `signoff`, which is the project's sign-off and is needed for `m
   one, on a clock tree 5.1 ns deep, so on-chip variation takes 0.56 ns of the 2.47 ns budget
   although both registers hang on the same leaf (run 23). A tree of C's depth would give back about
   0.2 ns; the grade keeps A's kind of tree, because C's tree and repair missed by 0.866 ns on this
-  path at 10.0 ns (run 21), and a shorter tree for the grade was not tried.
+  path at 10.0 ns (run 21). Built on C's tree with the A flow's repair (run 24), the grade read
+  +0.113 ns there in the flow, with 477 hold buffers and 2.1 ns less insertion delay, but sign-off
+  failed its clock-pin transition at tt (179 ps against 150) on one leaf whose driver is already
+  the largest inverter; a span bound on the grade's leaves is the next step.
 - With A's kind of tree the grade draws 16.0 mW of clock power and 115 mW in all on the workload,
   in line with B scaled to 100 MHz and 5 mW above C scaled (run 22).
 - The grade's last repair holds its slew check to 0.92 ns because sign-off's extraction read the
