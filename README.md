@@ -7,6 +7,7 @@ from a sine and cosine table, windows the pulses and runs a streaming 32-point D
 output cell. The bin magnitudes go to the CFAR detector, three to a 64-bit word with a tag. The block
 is one flat level, `neckar_ciu`, in sky130hd at 90 MHz with nine SRAM macros: two ping-pong sets of
 four 512x32 banks and a 256x32 table. One lane processes one hypothesis of a plane in 2,048 cycles.
+A 100 MHz speed grade of the block, `neckar_ciu_100mhz`, has the same function and footprint.
 
 ![neckar_ciu layout](runs/neckar_ciu.png)
 
@@ -46,7 +47,7 @@ the own checks of all four, wrote their hand-off views and the path report. All 
 used the release bars (`--release`, nothing open) and ended in SIGNOFF PASS with the lock and
 record checks passing, and every own check and view check passed; the command ended with exit 0
 after 3 h 41 min, with the machine's used memory at 42.6 GB at most. That is run 18 in `runs/`,
-and the figures below come from it. All four DEFs are the same, byte for byte, as those of runs 16
+and the figures of A, B, C and C1 in the table above come from it. All four DEFs are the same, byte for byte, as those of runs 16
 (A, B, C) and 17 (C1). Slacks through the SRAMs rest on their typical-only views, so those figures
 and the power and IR figures are estimates.
 
@@ -66,18 +67,18 @@ C layout, with its spare cells, is `runs/neckar_ciu_c.png`.
 
 ## 100 MHz grade
 
-The 100 MHz grade, level `neckar_ciu_100mhz`, is the same RTL closed at a 10.0 ns clock in the
-A stepping's footprint (outline, pins, pin order, macros and power grid), so it drops into the
-same chip floorplan. It is synthesized at the new clock and laid out with the A stepping's
-scripts, with C's spare cells, and ends with the B stepping's ECO script as its last repair
-(`make layout-grade`; specification, section 100 MHz grade). It needs no RTL change. Its first
-layout (run 22) passed every sign-off check but the transition of the scan enable nets; with the
-last repair in place, the recorded sign-off run of commit `813dcb4` (run 23) ended in SIGNOFF
-PASS, 30 checks passed, and every own check of the grade passes. The grade's column below comes
-from runs 22 and 23. The grade has not yet been signed off at the release bars from a clean
-checkout, so release 1.3 is not declared; `make signoff` now includes it. Its narrowest path is
-`det_ready` into the read pointer, +0.050 ns at ss, where on-chip variation on the 5.1 ns clock
-tree takes 0.56 ns of the 2.47 ns budget (run 23).
+The 100 MHz grade, level `neckar_ciu_100mhz`, is the same RTL closed at a 10.0 ns clock in the A
+stepping's footprint (outline, pins, pin order, macros and power grid), so it drops into the same
+chip floorplan. It is synthesized at the new clock and laid out with the A stepping's scripts, with
+C's spare cells, and ends with the B stepping's ECO script as its last repair (`make layout-grade`;
+specification, section 100 MHz grade). It needs no RTL change. Its first layout (run 22) passed
+every sign-off check but the transition of the scan enable nets; with the last repair in place, the
+recorded sign-off run of commit `813dcb4` (run 23) ended in SIGNOFF PASS, 30 checks passed, and
+every own check of the grade passes, its hand-off views included (34 of 34). The grade's column in
+the table above comes from runs 22 and 23. The grade has not yet been signed off at the release bars
+from a clean checkout, so release 1.3 is not declared; `make signoff` now includes it. Its narrowest
+path is `det_ready` into the read pointer, +0.050 ns at ss, where on-chip variation on the 5.1 ns
+clock tree takes 0.56 ns of the 2.47 ns budget (run 23).
 
 ## C1 stepping
 
@@ -89,10 +90,10 @@ pins, outline and met5 are C's, and the masks to make anew are li1, mcon, met1 t
 vias up to via3. Its recorded sign-off run (run 17, on commit `31529d3`) passed every check that it
 ran, 28 of them, with the record written to `runs/signoff.csv`, and run 18 signed it off in full
 at the release bars. The routed C1 netlist is proved equal to the patched RTL, every own check of
-C1 passes, and C1 meets C's power goals and own bounds (column C1 below). The picture of C1 with the used spares ringed is `runs/neckar_ciu_c1.png`.
+C1 passes, and C1 meets C's power goals and own bounds (column C1 in the table above). The picture of C1 with the used spares ringed is `runs/neckar_ciu_c1.png`.
 
-Nothing is open: `signoff/pending` is gone, since C now meets its own bounds. The weaknesses
-that remain are listed below.
+No sign-off item is pending (`signoff/pending` is absent): C meets its own bounds and the grade's
+recorded run passed. The grade's release run and the weaknesses that remain are listed below.
 
 ## Hand-off views
 
@@ -134,6 +135,12 @@ comes from OpenROAD's extractor, as sign-off's does (commit `570b34b`).
 The tools named in `tools/README.rst` must be installed, with the sky130 PDK in `$PDK_ROOT` and the
 sign-off command `signoff`, which is the project's sign-off and is needed for `make ci` and
 `make signoff`.
+
+`make ci` is the test command (`.ci/run` calls it). It took 20 min 14 s from a clean clone of
+commit `fee9a15`, 10 steps passed, with other jobs running beside it. It leaves out what takes a
+whole layout or sign-off run: routing and the later stages of every level, the B, C and C1
+steppings, the grade's coverage and its equivalence check, and the sign-off checks after
+placement (timing on extracted wires, power, IR, DRC, LVS). Those run in `make signoff`.
 
 | command | what it does |
 |---|---|
