@@ -571,7 +571,7 @@ written out, found G1 to G4, whose fixes the plan carries. The second got only
 the requirements and the written plan and worked the ``det_ready`` path, the
 useful skew on the output register, the half-period bank read, the crossings,
 the resets, scan shift and hold at ff through it. Its findings are G100-1 to
-G100-9. Runs 20 to 22 hold the checks and layouts that cover them.
+G100-9. Runs 20 to 24 hold the checks and layouts that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -612,8 +612,11 @@ G100-9. Runs 20 to 22 hold the checks and layouts that cover them.
        its check and loses the release run.
      - serious
      - Fixed: ``make signoff`` keeps run 18's pairs and signs the grade off
-       alone until its own peak is measured.
-     - the grade's first whole sign-off run with its memory peak (run 22)
+       alone. Its own peak, measured alone, is 20.8 GB, so a pair with it
+       would come to about 42 GB and leave the same thin reserve; it stays
+       alone.
+     - the grade's whole sign-off run alone, memory sampled every 10 s
+       (run 23)
    * - G4
      - The grade's constraints ``constraints/neckar_ciu_100mhz_*.sdc`` matched
        the wildcard ``constraints/neckar_ciu_*.sdc`` in A's and C's stage inputs

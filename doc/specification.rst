@@ -1119,8 +1119,8 @@ clock at 20 MHz and scan shift at 25 MHz. Hold buffers stay under 8% of the
 cell area, and the grade carries the C stepping's spare cells (36 groups with
 tied inputs) for later metal-only fixes. The throughput stays 2,048 cycles per
 hypothesis, 20.48 us at 100 MHz. Power has no bound. It is reported on the
-workload beside C's scaled by 100/90, and beside B's, whose clock tree the
-grade shares, scaled the same way.
+workload beside C's scaled by 100/90, and beside B's, whose kind of clock
+tree the grade has, scaled the same way.
 
 The grade's RTL is the frozen RTL with the patches in ``grade/`` (none so far),
 applied by the build to a copy with its own design description, in which
