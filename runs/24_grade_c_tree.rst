@@ -58,6 +58,14 @@ smaller load bound for the grade's leaves is the next step. It was not tried in
 this session, because each layout takes a 50 min sign-off run and the A tree
 was already signed off.
 
+One more layout was built from the same placement with smaller paired leaves
+(48 registers and 0.16 pF at most), judged by the flow and by our clock report
+only. Its registers' worst clock edge at tt read 0.141 ns in the clock report,
+which had read run 24's failing leaf at 0.155 ns where sign-off read 0.179 ns,
+so it would likely still fail. Setup fell to +0.028 ns in the flow and the cell
+area rose to 638,300 um2, so it is not the fix either. Note that our clock
+report reads clock-pin edges about 15% faster than sign-off on that leaf.
+
 What was decided. The grade keeps A's tree (run 23). C's tree would give the
 ``det_ready`` path about 0.06 ns more in the flow's reading, take about a third
 of the clock tree's power (C's tree draws 10.5 against 15.5 mW at 90 MHz), cut

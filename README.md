@@ -171,7 +171,9 @@ placement (timing on extracted wires, power, IR, DRC, LVS). Those run in `make s
   path at 10.0 ns (run 21). Built on C's tree with the A flow's repair (run 24), the grade read
   +0.113 ns there in the flow, with 477 hold buffers and 2.1 ns less insertion delay, but sign-off
   failed its clock-pin transition at tt (179 ps against 150) on one leaf whose driver is already
-  the largest inverter; a span bound on the grade's leaves is the next step.
+  the largest inverter; smaller leaves alone did not cure it in the flow's reading. A span bound on
+  the grade's leaves is the next step. Our clock report read that leaf's edge at 155 ps, about 15%
+  under sign-off's 179 ps.
 - With A's kind of tree the grade draws 16.0 mW of clock power and 115 mW in all on the workload,
   in line with B scaled to 100 MHz and 5 mW above C scaled (run 22).
 - The grade's last repair holds its slew check to 0.92 ns because sign-off's extraction read the
