@@ -169,9 +169,9 @@ Reading of the specification
    * - C1
      - The frame rule against the swap at ``H = 1``. The old set is released
        five cycles after the new plane's first cell start, so the next plane
-       can be full at the earliest six cycles after the start decision of the
-       current plane's last cell. Every second plane then starts a frame late,
-       and planes of one hypothesis take 2,064 cycles on average, above the
+       can be full at the earliest six cycles after the start decision that
+       follows the start of the current plane's last cell. Every second plane
+       then starts a frame late, and planes of one hypothesis take 2,064 cycles on average, above the
        2,048 limit.
      - serious
      - None in the design, because two sets cannot be refilled in less than a

@@ -32,11 +32,19 @@ Clocks
    ==============  ===================  ========================================================
    port            period               source and requirements
    ==============  ===================  ========================================================
-   ``clk``         11.111 ns (90 MHz)   the chip's core clock, running while ``rst_n`` is low
-   ``ring_clk``    50 ns (20 MHz)       the register ring's clock, asynchronous to ``clk``,
-                                        running while ``ring_rst_n`` or ``rst_n`` is low
+   ``clk``         11.111 ns (90 MHz)   the chip's core clock, at 90 MHz (100 MHz in the grade) or
+                                        slower down to three times the ``ring_clk`` frequency,
+                                        running while ``rst_n`` or ``ring_rst_n`` is low
+   ``ring_clk``    50 ns (20 MHz)       the register ring's clock, asynchronous to ``clk``, any
+                                        frequency up to 20 MHz, running while ``ring_rst_n`` or
+                                        ``rst_n`` is low
    both            40 ns (25 MHz)       from the tester in scan shift
    ==============  ===================  ========================================================
+
+Either clock may stop while both resets are high. Processing and a register
+access in flight resume with nothing lost when it starts again. Timing is
+closed only at the rated clocks (specification, section Clocks, modes and
+resets).
 
 The bank read data are captured half a period after the macros' falling clock
 edge, so the duty-cycle error of ``clk`` at the block's pin comes straight off

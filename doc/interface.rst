@@ -130,7 +130,8 @@ Ring protocol
 The register ring carries 16-bit words on ``ring_clk``. A packet is an unbroken
 run of cycles with ``ring_in_valid`` high, and packets are separated by at
 least one cycle with ``ring_in_valid`` low. The first word of a packet is its
-header.
+header. ``ring_in_data`` has no meaning while ``ring_in_valid`` is low, nor
+``ring_out_data`` while ``ring_out_valid`` is low.
 
 .. table:: Header word
 
@@ -182,12 +183,13 @@ word. The node sends its reply only after the register access has been
 completed in the core domain, and the reply is itself a packet with at least
 one idle cycle before the next forwarded packet.
 
-A register access takes about ten ``ring_clk`` cycles at the nominal clocks,
-from the idle cycle after the request to the reply header, for the launch, two
-synchronizers in each direction and the access itself. A write transaction of
-this node therefore occupies the ring for about 15 cycles in all, and a table
-access takes no longer within that resolution. A write to a staged register can
-wait much longer, as described under Outcomes of meeting requests.
+A register access takes 9 to 11 ``ring_clk`` cycles at the nominal clocks,
+from the idle cycle after the request to the reply header, and a table access
+9 to 12. This covers the launch, two synchronizers in each direction, the
+settle cycles of the handshake and the access itself, and the larger figures
+hold when synchronizers take their third edge. A write transaction of this node
+therefore occupies the ring for 14 to 17 cycles, from the request header to
+the last word of the reply. A write to a staged register can wait much longer, as described under Outcomes of meeting requests.
 
 One outstanding transaction
 ---------------------------
@@ -288,6 +290,17 @@ writes a staged register again.
                                           room for the cell, write 1 to clear (C1 stepping on, 0 before)
    =====  ======================  ======  ===================================================================
 
+A status read returns the bits as they stand in the cycle in which the core
+makes it. ``READING`` is 1 from the cycle after a plane's first cell start
+through the cycle in which its set is released, 36 cycles after its last cell
+start. With ``RUN`` at 0, ``STOPPED`` rises 37 cycles after the start of the
+last cell that runs, or two cycles after the write of ``RUN`` if that is later,
+and the same bit decides whether a table access made in that cycle is refused.
+``WRITE_FULL`` rises in the cycle after the writing set's last transfer unless
+the input moves to the other set then, and falls in the cycle in which
+``pc_ready`` rises. ``FRAMING_ERROR`` rises in the cycle after the transfer
+that drops the plane.
+
 ``OUTPUT_STALL`` is set when a start decision (frame position 30) finds a
 cell due and no room for it in the output queue. It is set at the end of the
 next cycle (frame position 31), so a status read that the core makes from frame
@@ -312,15 +325,17 @@ the specification, section Configuration, commit and run.
    commit decided                                 affected until a commit takes effect.
    staged write from the decision cycle           Held, and the reply waits. The write is made to the staged copy in the
    (inclusive) up to the boundary, with a         cycle after the active copy has loaded, so it belongs to the next
-   commit pending at the decision point           commit.
+   commit pending at the decision point           commit. If that cycle is itself a decision cycle with a commit pending
+                                                  (``H = 1``), the write stays held until the following boundary.
    ``COMMIT`` written before the decision cycle   Plane ``n + 1`` uses the new configuration for all fields and all
    of plane ``n + 1``                             hypothesis.
    ``COMMIT`` written in the decision cycle or    Waits for the decision point of plane ``n + 2``. If no plane follows at
    later, before the boundary                     once, it takes effect as soon as the reader is idle.
-   ``COMMIT`` while no plane is being read        Takes effect in the cycle after the write, and the steps of hypothesis
-                                                  0 are reloaded. If a plane start has already been decided (two cycles
-                                                  before its first point), the commit waits for that plane's decision
-                                                  point.
+   ``COMMIT`` while no plane is being read,       Takes effect in the cycle after the write, and the steps of hypothesis
+   or while the next plane, full, waits for       0 are reloaded. If a plane start has already been decided (two cycles
+   room in the output queue                       before its first point), the commit waits for that plane's decision
+                                                  point. A ``COMMIT`` made in the start decision cycle itself counts as
+                                                  made after the decision.
    ``COMMIT`` while a commit is decided           Stays pending after the boundary and is decided at the next decision
                                                   point.
    ``RUN`` written to 0 while processing          The hypothesis in progress finishes and no other starts. A write made
@@ -354,18 +369,18 @@ the specification, section Configuration, commit and run.
                                                   it. In the first status read after the ring reset it reads 1.
    request to node 3 while the core is in reset   Reply ``CORE_IN_RESET`` with read data zero, and no access.
    request soon after a core reset                The ring side sees the core reset through a synchronizer, so a
-                                                  request that reaches the node within 4 ``ring_clk`` cycles after
-                                                  ``rst_n`` rises may still be answered ``CORE_IN_RESET``. Later ones are
-                                                  performed.
+                                                  request whose first word reaches the node within 4 ``ring_clk``
+                                                  cycles after ``rst_n`` rises (at the nominal clocks) may still be
+                                                  answered ``CORE_IN_RESET``. Later ones are performed.
    core reset during a register access            The reply carries the access's code if the ring side saw the
                                                   acknowledge no later than the reset, and ``CORE_IN_RESET`` otherwise.
                                                   With ``CORE_IN_RESET`` a write may or may not have been made. A write
                                                   is never made twice, never in part and never to another address.
-   ring reset during a register access            No reply is sent. A request that had been raised for at least one
-                                                  ``ring_clk`` cycle to a core out of reset is made exactly once, and
-                                                  one still being parsed or waiting to launch is not made. A request
-                                                  launched on the very edge at which the reset asserts is made once
-                                                  or not at all.
+   ring reset during a register access            No reply is sent. With the node idle before the request and the core
+                                                  out of reset, counted from the idle cycle that ends the request: if
+                                                  ``ring_rst_n`` falls in the cycle after it or later, the access is
+                                                  made exactly once; if it falls in the idle cycle or the cycle before,
+                                                  once or not at all; if earlier, not at all.
    first request after a ring reset               Accepted if it starts after a cycle with ``ring_in_valid`` low. The
                                                   node launches it only after the previous handshake has closed.
    packet while the node is busy                  Lost whole, and the overrun bit is set in the next reply.

@@ -116,7 +116,8 @@ cycle, so one hypothesis takes 2,048 cycles.
 
 Cells keep to a frame of 32 cycles. Pulse 0 of a cell always falls in the cycle
 in which a free-running 5-bit frame counter is zero, and the counter is cleared
-by the core reset. The decision to start a cell is taken two cycles earlier, at
+by the core reset. After a core reset the counter reads 1 in the cycle in which
+``pc_ready`` rises. The decision to start a cell is taken two cycles earlier, at
 frame position 30. Without a stall each cell starts 32 cycles after the
 previous one, and the lane always sees 32 consecutive points per cell. A start
 that has to wait (for room in the output queue, for a full plane or for
@@ -412,7 +413,9 @@ Each set is free (and then filling), full or being read. After the core reset
 set A is the writing set, set B is free, nothing is read and ``RUN`` is 0.
 
 * The writing set is full at its last accepted ``pc_*`` transfer. If the other
-  set is free, the input stage moves to it without an idle cycle.
+  set is free, the input stage moves to it without an idle cycle. A set
+  released in the cycle of the other set's last transfer is taken without an
+  idle cycle too.
 * A new plane is started at a start decision when ``RUN`` is 1 and the next set
   is full. The last write reaches its bank at least three cycles before the
   first read of that plane.
@@ -432,9 +435,11 @@ Pulse-compressor protocol.
 Refilling in time
 -----------------
 
-The next plane starts without a lost frame only if it is full at the start
-decision of the current plane's last cell. Its set is the one that the plane
-before was read from, and that set is released five cycles after the frame
+The next plane starts without a lost frame only if its last sample has moved
+before the start decision that follows the start of the current plane's last
+cell (31 cycles after it). A start decision in cycle ``d`` starts a plane
+whose last sample moved in cycle ``d - 1`` or earlier. Its set is the one that
+the plane before was read from, and that set is released five cycles after the frame
 boundary that ended the plane before. When the current plane started at that
 boundary, the input has ``2,048 * H - 6`` cycles, counting from the cycle in
 which ``pc_ready`` rises, to deliver all 2,048 samples. For ``H`` of 2 or more
@@ -468,19 +473,22 @@ the first point of plane ``n`` itself, the cycle after its plane boundary.
 
 * A commit that is pending in the decision cycle applies to plane ``n + 1`` as a
   whole. Its hypothesis-0 steps come from the staged copy, and the staged copy
-  is copied into the active copy at the plane boundary, which is the cell
-  start after plane ``n``'s last cell (frame position 31).
+  is copied into the active copy at the plane boundary, frame position 31 at
+  the end of plane ``n``'s last cell, whether or not a cell starts there.
 * While such a commit is on its way, a ring write to a staged register
   that would be made in the decision cycle or later, up to the boundary, is
   held and its reply waits. The held write is made in the cycle after the
-  active copy has loaded, so it belongs to the next commit. The decision cycle
-  itself is included because a write made in it would reach the active copy
-  but not the steps of hypothesis 0.
+  active copy has loaded, so it belongs to the next commit. If that cycle is
+  itself a decision cycle with a commit pending (``H = 1``), the write stays
+  held until the following boundary. The decision cycle itself is included
+  because a write made in it would reach the active copy but not the steps of
+  hypothesis 0.
 * A ``COMMIT`` written in the decision cycle or later waits for the next
   decision point. A second ``COMMIT`` written while one is decided stays
   pending after the boundary.
-* While no plane is being read (after reset, while stopped at a plane boundary
-  or while waiting for a full set), a commit takes effect in the cycle after
+* While no plane is being read (after reset, while stopped at a plane boundary,
+  while waiting for a full set or while the next plane, full, waits for room in
+  the output queue), a commit takes effect in the cycle after
   the ``COMMIT`` write, and the steps of hypothesis 0 are reloaded. This
   no longer applies once a plane start has been decided, two cycles before the
   plane's first point, and the commit then waits for that plane's decision
@@ -509,7 +517,7 @@ read and a write of one address in the same cycle give undefined read data on
 these macros. A table access while running is refused. While the block is
 stopped, a full writing set waits with ``pc_ready`` low, so the pulse
 compressor is held for as long as the table load takes. A table load is 256
-ring writes of about 15 ring cycles each, about 0.2 ms (an estimate for a ring
+ring writes of 14 to 17 ring cycles each, about 0.2 ms (an estimate for a ring
 of one node), which is eight planes at ``H = 1``. The table is therefore loaded
 between dwells.
 
@@ -525,6 +533,13 @@ Clocks, modes and resets
    ring         ``ring_clk``  50 ns (20 MHz)                ring node, asynchronous to ``clk``
    scan shift   both          40 ns (25 MHz)                mode ``shift`` only
    ===========  ============  ============================  ======================================
+
+The port behaviour holds with ``clk`` at its rated frequency (90 MHz, or
+100 MHz in the 100 MHz grade) or slower, down to three times the ``ring_clk``
+frequency, and with ``ring_clk`` at any frequency up to 20 MHz. The lower bound
+on ``clk`` comes from the ring node, which waits two ``ring_clk`` cycles for
+the core to show that it took a withdrawn request. Timing is closed only at the
+rated clocks.
 
 .. table:: Modes
 
@@ -547,9 +562,9 @@ Resets
 passes through a two-flop synchronizer clocked in its domain
 (``ciu_reset_sync``), which samples the port as data. The internal reset
 therefore asserts and releases two or three edges after the port changes,
-always on a clock edge, and no port changes in the middle of a cycle. The clock
-must run while a reset is low. While ``test_mode`` is high the synchronizers
-are bypassed and the ports act directly.
+always on a clock edge, and no port changes in the middle of a cycle. Both
+clocks must run while either reset is low. While ``test_mode`` is high the
+synchronizers are bypassed and the ports act directly.
 
 A core reset alone clears the input stage (which then discards up to the next
 ``pc_last``), the plane control (both sets free, set A writing), the
@@ -611,9 +626,9 @@ We round both up by one cycle of margin:
    ===============  ================================================  ==================
 
 The ``clk`` bound of ``rst_n`` covers the core's needs of five edges with
-margin, and it counts only when ``ring_clk`` runs much faster than its nominal
-20 MHz. The resets may be asserted and released in any order and at any time,
-alone or together. Until a synchronizer has asserted, the outputs of its domain
+margin. With the clocks in the ranges given above it is shorter than the
+``ring_clk`` bound. The resets may be asserted and released in any order and
+at any time, alone or together. Until a synchronizer has asserted, the outputs of its domain
 have no meaning after power-up.
 
 Scan
