@@ -12,12 +12,12 @@ design, floorplan and budgets in the specification.
 Status
 ======
 
-This is release 1.2 of the block, with the 100 MHz grade beside it (section
-The 100 MHz grade). The RTL is frozen at commit ``6e01ed5``
-and the outline at 3,076.48 by 2,197.76 um. The A, B, C and C1 steppings are
-signed off at the release bars (SIGNOFF PASS) by one ``make signoff`` from a
-clean checkout of commit ``556226a`` (run 18), which also ran the own checks
-and wrote the hand-off views of all four. C has A's abstract and can replace B
+This is release 1.3 of the block: the A, B, C and C1 steppings and the 100 MHz
+grade (section The 100 MHz grade). The RTL is frozen at commit ``6e01ed5`` and
+the outline at 3,076.48 by 2,197.76 um. All five are signed off at the release
+bars (SIGNOFF PASS) by one ``make signoff`` from a clean checkout of commit
+``277793d`` (run 25), which also ran the own checks and wrote the hand-off
+views of all five. C has A's abstract and can replace B
 without a change to the chip floorplan; its timing views and clock insertion
 delays differ (section Clock insertion delay). C1 is C with the
 ``OUTPUT_STALL`` status bit, made in the metal layers alone (section Spare

@@ -439,8 +439,8 @@ The next plane starts without a lost frame only if its last sample has moved
 before the start decision that follows the start of the current plane's last
 cell (31 cycles after it). A start decision in cycle ``d`` starts a plane
 whose last sample moved in cycle ``d - 1`` or earlier. Its set is the one that
-the plane before was read from, and that set is released five cycles after the frame
-boundary that ended the plane before. When the current plane started at that
+the plane before was read from, and that set is released five cycles after the
+frame boundary that ended the plane before. When the current plane started at that
 boundary, the input has ``2,048 * H - 6`` cycles, counting from the cycle in
 which ``pc_ready`` rises, to deliver all 2,048 samples. For ``H`` of 2 or more
 this leaves at least 2,042 idle cycles.

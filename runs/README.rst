@@ -9,42 +9,47 @@ no violation in every run. DRC counts the markers of the KLayout deck. Area is t
 area without taps and fillers. Paths through the SRAMs rest on their typical-only views, so those
 slacks are estimates.
 
-====================== ========= ======== ======== ========= ======== ===== ===========
-Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC   Area (um2)
-====================== ========= ======== ======== ========= ======== ===== ===========
-01_baseline            sign-off  -2.087   -21.26   +0.075    33       10    563,913
-02_extracted_wires     sign-off  +0.478   0        +0.146    84       0     600,302
-03_antenna_views       sign-off  +0.478   0        +0.146    84       0     600,428
-05_signoff_a           sign-off  +0.643   0        +0.147    39       0     606,828
-06_eco_b               sign-off  +0.643   0        +0.118    none     0     606,961
-07_clean_checkout_a    sign-off  +0.643   0        +0.147    39       0     606,828
-08_release_1_0 (A)     sign-off  +0.643   0        +0.147    39       0     606,828
-08_release_1_0 (B)     sign-off  +0.643   0        +0.118    none     0     606,961
-09_c_clock_tree (c5)   sign-off  +0.463   0        +0.069    not read 3     616,320
-09_c_clock_tree (c7)   sign-off  +0.364   0        +0.077    not read 0     621,670
-10_signoff_c           sign-off  +0.692   0        +0.067    not read 0     621,480
-11_c_power             sign-off  +0.230   0        +0.023    not read 0     618,269
-12_clean_checkout (A)  sign-off  +0.643   0        +0.147    not read 0     606,828
-12_clean_checkout (B)  sign-off  +0.643   0        +0.118    not read 0     606,961
-13_c_power_recovery    sign-off  +0.438   0        +0.076    not read 0     599,038
-14_signoff_c_release   sign-off  +0.438   0        +0.076    not read 0     599,038
-15_c_clock_insertion a sign-off  +0.414   0        +0.050    not read 0     596,112
-15_c_clock_insertion b sign-off  +0.435   0        +0.060    not read 0     591,120
-16_release_1_1 (A)     sign-off  +0.643   0        +0.147    not read 0     606,828
-16_release_1_1 (B)     sign-off  +0.643   0        +0.118    not read 0     606,961
-16_release_1_1 (C)     sign-off  +0.435   0        +0.060    not read 0     591,120
-17_c1_stepping (C1)    sign-off  +0.434   0        +0.060    none     n/r   591,120
-18_release_1_2 (A)     sign-off  +0.643   0        +0.147    not read 0     606,828
-18_release_1_2 (B)     sign-off  +0.643   0        +0.118    not read 0     606,961
-18_release_1_2 (C)     sign-off  +0.435   0        +0.060    not read 0     591,120
-18_release_1_2 (C1)    sign-off  +0.434   0        +0.060    none     0     591,120
-21_grade_read (A flow) tree      +0.035   0        +0.150    n/r      n/r   605,636
-21_grade_read (C flow) tree      -0.874   -52.20   +0.021    n/r      n/r   594,769
-21_grade_read (grade)  tree      +0.089   0        +0.026    n/r      n/r   620,530
-22_grade_first_layout  sign-off  +0.050   0        +0.070    not read 0     628,640
-23_grade_signoff       sign-off  +0.050   0        +0.070    not read 0     628,687
+====================== ========= ======== ======== ========= ======== ====== ===========
+Run                    Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC    Area (um2)
+====================== ========= ======== ======== ========= ======== ====== ===========
+01_baseline            sign-off  -2.087   -21.26   +0.075    33       10     563,913
+02_extracted_wires     sign-off  +0.478   0        +0.146    84       0      600,302
+03_antenna_views       sign-off  +0.478   0        +0.146    84       0      600,428
+05_signoff_a           sign-off  +0.643   0        +0.147    39       0      606,828
+06_eco_b               sign-off  +0.643   0        +0.118    none     0      606,961
+07_clean_checkout_a    sign-off  +0.643   0        +0.147    39       0      606,828
+08_release_1_0 (A)     sign-off  +0.643   0        +0.147    39       0      606,828
+08_release_1_0 (B)     sign-off  +0.643   0        +0.118    none     0      606,961
+09_c_clock_tree (c5)   sign-off  +0.463   0        +0.069    not read 3      616,320
+09_c_clock_tree (c7)   sign-off  +0.364   0        +0.077    not read 0      621,670
+10_signoff_c           sign-off  +0.692   0        +0.067    not read 0      621,480
+11_c_power             sign-off  +0.230   0        +0.023    not read 0      618,269
+12_clean_checkout (A)  sign-off  +0.643   0        +0.147    not read 0      606,828
+12_clean_checkout (B)  sign-off  +0.643   0        +0.118    not read 0      606,961
+13_c_power_recovery    sign-off  +0.438   0        +0.076    not read 0      599,038
+14_signoff_c_release   sign-off  +0.438   0        +0.076    not read 0      599,038
+15_c_clock_insertion a sign-off  +0.414   0        +0.050    not read 0      596,112
+15_c_clock_insertion b sign-off  +0.435   0        +0.060    not read 0      591,120
+16_release_1_1 (A)     sign-off  +0.643   0        +0.147    not read 0      606,828
+16_release_1_1 (B)     sign-off  +0.643   0        +0.118    not read 0      606,961
+16_release_1_1 (C)     sign-off  +0.435   0        +0.060    not read 0      591,120
+17_c1_stepping (C1)    sign-off  +0.434   0        +0.060    none     n/r    591,120
+18_release_1_2 (A)     sign-off  +0.643   0        +0.147    not read 0      606,828
+18_release_1_2 (B)     sign-off  +0.643   0        +0.118    not read 0      606,961
+18_release_1_2 (C)     sign-off  +0.435   0        +0.060    not read 0      591,120
+18_release_1_2 (C1)    sign-off  +0.434   0        +0.060    none     0      591,120
+21_grade_read (A flow) tree      +0.035   0        +0.150    n/r      n/r    605,636
+21_grade_read (C flow) tree      -0.874   -52.20   +0.021    n/r      n/r    594,769
+21_grade_read (grade)  tree      +0.089   0        +0.026    n/r      n/r    620,530
+22_grade_first_layout  sign-off  +0.050   0        +0.070    not read 0      628,640
+23_grade_signoff       sign-off  +0.050   0        +0.070    not read 0      628,687
 24_grade_c_tree        sign-off  see 24   see 24   see 24    not read see 24 602,399
-====================== ========= ======== ======== ========= ======== ===== ===========
+25_release_1_3 (A)     sign-off  +0.643   0        +0.147    not read 0      606,828
+25_release_1_3 (B)     sign-off  +0.643   0        +0.118    not read 0      606,961
+25_release_1_3 (C)     sign-off  +0.435   0        +0.060    not read 0      591,120
+25_release_1_3 (C1)    sign-off  +0.434   0        +0.060    none     0      591,120
+25_release_1_3 (grade) sign-off  +0.050   0        +0.070    not read 0      628,687
+====================== ========= ======== ======== ========= ======== ====== ===========
 
 Run 01 failed slack, electrical, clocks, antenna and drc, run 02 failed antenna only, and run 03
 passed all twelve layout checks that it ran. Run 04 froze the RTL and the outline and counted the
@@ -84,4 +89,7 @@ placement estimates (flow figures, n/r: not routed); run 22 is the grade's first
 sign-off failed only the transition of the scan enable nets and the record check; run 23 is the
 same layout after the grade's last repair, signed off with the record check (SIGNOFF PASS); run 24
 built the grade on the C stepping's clock tree, whose sign-off failed the clock-pin transition at
-tt on one leaf, and was not taken. Each run has its record in ``NN_name.rst``.
+tt on one leaf, and was not taken. Run 25 is release 1.3: one ``make signoff`` from a clean
+checkout of ``277793d``, A, B, C, C1 and the grade at the release bars, SIGNOFF PASS on each,
+every own check and view check passing, and all five layouts the same as before. Each run has its
+record in ``NN_name.rst``.

@@ -13,7 +13,7 @@ A 100 MHz speed grade of the block, `neckar_ciu_100mhz`, has the same function a
 
 ## Targets and results
 
-| target | specification | A stepping (runs 08, 16, 18) | B stepping (runs 08, 16, 18) | C stepping (runs 15, 16, 18) | C1 stepping (runs 17, 18) | 100 MHz grade (runs 22, 23) |
+| target | specification | A stepping (runs 08, 16, 18, 25) | B stepping (runs 08, 16, 18, 25) | C stepping (runs 15, 16, 18, 25) | C1 stepping (runs 17, 18, 25) | 100 MHz grade (runs 22, 23, 25) |
 |---|---|---|---|---|---|---|
 | core clock at ss, 1.60 V, 100 C, 5% OCV, 0.33 ns setup uncertainty | 90 MHz (11.111 ns) | setup slack +0.643 ns | setup slack +0.643 ns, no new miss | setup slack +0.435 ns (det_ready input) | setup slack +0.434 ns, no new miss | 100 MHz (10.0 ns): setup slack +0.050 ns (det_ready input) |
 | hold at ff, uncertainty 40 ps (A), 60 ps (B) | no violation | +0.147 ns | +0.118 ns at 60 ps | +0.060 ns at 60 ps | +0.060 ns at 60 ps | +0.070 ns at 60 ps |
@@ -37,24 +37,25 @@ A 100 MHz speed grade of the block, `neckar_ciu_100mhz`, has the same function a
 | C: hold buffers | at most 2,000 | 3,929 | 3,929 | 1,158 | 1,158 | 3,508 |
 | C: macro read clock pin against its capture registers, ss (own bound) | within 0.5 ns | 0.253 ns | 0.253 ns | 0.304 ns | 0.305 ns | not a target of the grade |
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2 of the block: the A, B, C and C1 steppings of commit `556226a` (RTL frozen at
-`6e01ed5`; C1's changes are the patches in `eco/c1/`). `make signoff` from a clean checkout of that
-commit, with an empty build folder and the locked limits beside it, built the A layout, the B ECO,
-the C layout and the C1 ECO, signed off A and B side by side and then C and C1 side by side, ran
-the own checks of all four, wrote their hand-off views and the path report. All four sign-off runs
-used the release bars (`--release`, nothing open) and ended in SIGNOFF PASS with the lock and
-record checks passing, and every own check and view check passed; the command ended with exit 0
-after 3 h 41 min, with the machine's used memory at 42.6 GB at most. That is run 18 in `runs/`,
-and the figures of A, B, C and C1 in the table above come from it. All four DEFs are the same, byte for byte, as those of runs 16
-(A, B, C) and 17 (C1). Slacks through the SRAMs rest on their typical-only views, so those figures
-and the power and IR figures are estimates.
+This is release 1.3 of the block: the A, B, C and C1 steppings and the 100 MHz grade of commit
+`277793d` (RTL frozen at `6e01ed5`; C1's changes are the patches in `eco/c1/`, and the grade needs
+none). `make signoff` from a clean checkout of that commit, with an empty build folder and the
+locked limits beside it, built the five layouts, signed off A with B and C with C1 side by side and
+the grade alone, ran the own checks of all five, wrote their hand-off views and the path report.
+All five sign-off runs used the release bars (`--release`, nothing open) and ended in SIGNOFF PASS
+with the lock and record checks passing, and every own check and view check passed; the command
+ended with exit 0 after 2 h 32 min, with the machine's used memory at 43.6 GB at most. That is run
+25 in `runs/`, and the figures in the table above come from it. All five DEFs are the same, byte
+for byte, as those of runs 18 (A, B, C, C1) and 23 (the grade), so every figure equals those runs.
+Slacks through the SRAMs rest on their typical-only views, so those figures and the power and IR
+figures are estimates. Later commits change documents and run records only.
 
-Release 1.1 (A, B and C, commit `47e5041`, run 16) and release 1.0 (A and B, run 08) stand: their
-layouts are unchanged. Only the hand-off SPEF files are now written by OpenROAD's extractor
-(commit `570b34b`), so the views of release 1.2 differ from release 1.1's there and in the timing
-models.
+Releases 1.2 (A, B, C and C1, commit `556226a`, run 18), 1.1 (A, B and C, run 16) and 1.0 (A and
+B, run 08) stand: their layouts are unchanged. Only the hand-off SPEF files are now written by
+OpenROAD's extractor (commit `570b34b`), so the views since release 1.2 differ from release 1.1's
+there and in the timing models.
 
 The C stepping is a new clock tree and routing of the same netlist in A's abstract (same outline,
 pins, macros and power grid), built by `make layout-c`. It meets both power goals (10.52 mW of
@@ -74,9 +75,8 @@ C's spare cells, and ends with the B stepping's ECO script as its last repair (`
 specification, section 100 MHz grade). It needs no RTL change. Its first layout (run 22) passed
 every sign-off check but the transition of the scan enable nets; with the last repair in place, the
 recorded sign-off run of commit `813dcb4` (run 23) ended in SIGNOFF PASS, 30 checks passed, and
-every own check of the grade passes, its hand-off views included (34 of 34). The grade's column in
-the table above comes from runs 22 and 23. The grade has not yet been signed off at the release bars
-from a clean checkout, so release 1.3 is not declared; `make signoff` now includes it. Its narrowest
+every own check of the grade passes, its hand-off views included (34 of 34). Release 1.3 signed it
+off at the release bars from a clean checkout (run 25) with the same figures. Its narrowest
 path is `det_ready` into the read pointer, +0.050 ns at ss, where on-chip variation on the 5.1 ns
 clock tree takes 0.56 ns of the 2.47 ns budget (run 23).
 
@@ -92,12 +92,12 @@ ran, 28 of them, with the record written to `runs/signoff.csv`, and run 18 signe
 at the release bars. The routed C1 netlist is proved equal to the patched RTL, every own check of
 C1 passes, and C1 meets C's power goals and own bounds (column C1 in the table above). The picture of C1 with the used spares ringed is `runs/neckar_ciu_c1.png`.
 
-No sign-off item is pending (`signoff/pending` is absent): C meets its own bounds and the grade's
-recorded run passed. The grade's release run and the weaknesses that remain are listed below.
+No sign-off item is pending (`signoff/pending` is absent). The weaknesses that remain are listed
+below.
 
 ## Hand-off views
 
-Four revisions are handed over, all four in release 1.2, and the 100 MHz grade beside them. The integration notes describe the views, the clock insertion delay, C's spare cells and
+Four revisions and the 100 MHz grade are handed over, all five in release 1.3. The integration notes describe the views, the clock insertion delay, C's spare cells and
 the pins.
 
 | revision | built by | views by | folder |
@@ -110,7 +110,7 @@ the pins.
 
 Each folder holds the GDS, the LEF abstract, Liberty and SPEF for ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95, the netlist with and without supply pins, the SDC of each mode and the detector pin
-order, and `check.txt`, the result of the view check. `make handoff` builds all four. Each SPEF now
+order, and `check.txt`, the result of the view check. `make handoff` builds all five. Each SPEF now
 comes from OpenROAD's extractor, as sign-off's does (commit `570b34b`).
 
 ## Repository
@@ -161,8 +161,6 @@ placement (timing on extracted wires, power, IR, DRC, LVS). Those run in `make s
 
 ## Open items and known weaknesses
 
-- The 100 MHz grade is signed off by a recorded run (run 23), not yet at the release bars from a
-  clean checkout; release 1.3 waits for that `make signoff`.
 - The grade's narrowest path, `det_ready` into the read pointer, meets by +0.050 ns at ss. Its
   port reference register is taken with the late derate and the capturing register with the early
   one, on a clock tree 5.1 ns deep, so on-chip variation takes 0.56 ns of the 2.47 ns budget
@@ -216,9 +214,9 @@ placement (timing on extracted wires, power, IR, DRC, LVS). Those run in `make s
   driver, and the equivalence of C1 with the patched RTL proves what each carries.
 - Sign-off's mutant draw on the patched RTL held no mutant of the new lines; 19 hand mutants of the
   new logic all fail the patched bench (run 17). The bench now checks the cycle in which a STATUS
-  read first sees `OUTPUT_STALL` (run 19), but its set-wins trials still assume that a status
-  write takes as many core cycles from its first ring word as a control write. The C1 sign-off run
-  with the tightened bench is left to the next release run.
+  read first sees `OUTPUT_STALL` (run 19; signed off in run 25), but its set-wins trials still
+  assume that a status write takes as many core cycles from its first ring word as a control
+  write.
 - The power figures of C's trials come from an estimate (`scripts/power_estimate.tcl`) that reads
   the workload activity of an earlier sign-off run; it read 5% above sign-off on run 11's layout.
 - The hold repair of the flow pads ends that meet hold narrowly whenever its margin is zero or more
@@ -243,9 +241,9 @@ placement (timing on extracted wires, power, IR, DRC, LVS). Those run in `make s
   generator, each left without its reset). Each differs from the design only in the first cycles of
   a reset shorter than the specified minimum, so no specified input shows it; this rests on
   reasoning and on runs, not on a proof. The mutant check passes with 29 of 30 and 18 of 20.
-- Sign-off's RTL comparison leaves compare points to 20,000 random cycles: in run 18, 586 of 37,785
-  on A and on B, 584 on C and 587 of 37,791 on C1, and 455 of 37,785 on the grade in run 23 (in run 16, 455 on A, 586 on B and 454 on C; the
-  draw is random). Our own equivalence step proves the placed and the routed A netlists, the B
+- Sign-off's RTL comparison leaves compare points to 20,000 random cycles: in run 25, 455 of
+  37,785 on A, B and the grade, 454 on C and 454 of 37,791 on C1 (in run 18, 586 on A and B, 584 on
+  C and 587 on C1; the draw is random). Our own equivalence step proves the placed and the routed A netlists, the B
   netlist and the routed C netlist equal to the RTL, the routed C1 netlist equal to the patched
   RTL and the routed grade netlist equal to the grade's RTL (run 23), with no open compare point, with `scan_en` held at 0, glitches on clocks and resets not
   looked for and the macros compared at their pins (runs 08, 16 and 18).
