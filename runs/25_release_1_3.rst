@@ -97,5 +97,6 @@ Not done
 
 - The memory figure is the machine's used memory sampled every 10 s, so a
   shorter peak between samples is not seen.
-- CI was not run on ``277793d`` itself; its last run was on ``fee9a15``, and
-  the later commits before ``277793d`` change records and documents only.
+- CI was not run on ``277793d`` itself. It passed (10 steps, 636 s, empty
+  HOME, clean clone) on ``74594f2``, which adds this record and changes
+  documents only.
