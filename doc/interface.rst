@@ -183,13 +183,22 @@ word. The node sends its reply only after the register access has been
 completed in the core domain, and the reply is itself a packet with at least
 one idle cycle before the next forwarded packet.
 
-A register access takes 9 to 11 ``ring_clk`` cycles at the nominal clocks,
-from the idle cycle after the request to the reply header, and a table access
-9 to 12. This covers the launch, two synchronizers in each direction, the
-settle cycles of the handshake and the access itself, and the larger figures
-hold when synchronizers take their third edge. A write transaction of this node
-therefore occupies the ring for 14 to 17 cycles, from the request header to
-the last word of the reply. A write to a staged register can wait much longer, as described under Outcomes of meeting requests.
+A register access, or a request to an unmapped address, takes 9 to 11
+``ring_clk`` cycles with ``clk`` at 90 MHz and ``ring_clk`` at 18 to 20 MHz,
+counted from the idle cycle after the request to the reply header. In the 100 MHz grade, with ``ring_clk`` at 12.5 to 20 MHz, it
+takes 8 to 11. Five ``clk`` periods of the grade equal one period of a 20 MHz
+``ring_clk``, so when ``ring_clk`` runs slower than 20 MHz the core's
+acknowledge can reach the ring side one cycle sooner. A table access that is
+performed takes 9 to 12 cycles in both cases, and one that is refused takes as
+long as a register access. These figures cover the launch, two synchronizers in
+each direction, the settle cycles of the handshake and the access itself, and
+the larger figures hold when synchronizers take their third edge. Other clock
+frequencies inside the ranges of the specification, section Clocks, modes and
+resets, give other figures. A write transaction of this node therefore occupies
+the ring for 14 to 17 cycles with ``clk`` at 90 MHz and 13 to 17 in the 100 MHz
+grade, from the request header to the last word of the reply. A write to a
+staged register can wait much longer, as described under Outcomes of meeting
+requests.
 
 One outstanding transaction
 ---------------------------

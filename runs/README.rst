@@ -91,5 +91,7 @@ same layout after the grade's last repair, signed off with the record check (SIG
 built the grade on the C stepping's clock tree, whose sign-off failed the clock-pin transition at
 tt on one leaf, and was not taken. Run 25 is release 1.3: one ``make signoff`` from a clean
 checkout of ``277793d``, A, B, C, C1 and the grade at the release bars, SIGNOFF PASS on each,
-every own check and view check passing, and all five layouts the same as before. Each run has its
+every own check and view check passing, and all five layouts the same as before. Run 26
+simulated the ring access time of the RTL at both core clocks and several ring clocks (no layout)
+and corrected the access figures of the interface specification for the grade. Each run has its
 record in ``NN_name.rst``.
