@@ -136,8 +136,8 @@ The tools named in `tools/README.rst` must be installed, with the sky130 PDK in 
 sign-off command `signoff`, which is the project's sign-off and is needed for `make ci` and
 `make signoff`.
 
-`make ci` is the test command (`.ci/run` calls it). It took 10 min 36 s from a clean clone of
-commit `74594f2` with an empty HOME, 10 steps passed, alone on the machine. It leaves out what takes a
+`make ci` is the test command (`.ci/run` calls it). It took 9 min 54 s from a clean clone of
+commit `2ad2990` with an empty HOME, 10 steps passed, alone on the machine. It leaves out what takes a
 whole layout or sign-off run: routing and the later stages of every level, the B, C and C1
 steppings, the grade's coverage and its equivalence check, and the sign-off checks after
 placement (timing on extracted wires, power, IR, DRC, LVS). Those run in `make signoff`.
